@@ -1,0 +1,394 @@
+Lyrebird-CEQ interface
+======================
+
+Lyrebird-CEQ takes one 32-bit word per cycle from the digital front end and returns one 32-bit word per cycle to the turbo decoder. Input words carry half-chip samples of four carriers and configuration packets. Output words carry soft symbols and register read-backs. Everything runs on ``clk`` (117.9648 MHz, 96 cycles per chip) except the TAP, which runs on ``tck``.
+
+In this document a cycle is a rising edge of ``clk``. A word is *accepted* in the cycle in which ``in_valid`` is sampled high while the core is out of reset. The arithmetic that turns samples into soft symbols is given in the specification (section "Datapath arithmetic" of the plan), and this document refers to it by name.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 8.4771 ns; 40 ns from the tester in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - a word is present
+   * - ``in_carrier``
+     - in
+     - 2
+     - ``clk``
+     - carrier of a sample word, ignored for packet words
+   * - ``in_config``
+     - in
+     - 1
+     - ``clk``
+     - the word is a configuration packet
+   * - ``in_data``
+     - in
+     - 32
+     - ``clk``
+     - sample or packet
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - a word is present
+   * - ``out_config``
+     - out
+     - 1
+     - ``clk``
+     - the word is a read-back
+   * - ``out_data``
+     - out
+     - 32
+     - ``clk``
+     - soft symbol or read-back
+   * - ``tck``
+     - in
+     - 1
+     -
+     - TAP clock, 25 MHz, asynchronous to ``clk``
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - TAP reset, active low
+   * - ``tms``, ``tdi``
+     - in
+     - 1 each
+     - ``tck`` rising
+     - IEEE 1149.1
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck`` falling
+     - IEEE 1149.1, driven in Shift-IR and Shift-DR, else 0
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - scan test: bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static in capture
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - scan chain outputs, tied low in the RTL and driven by the chains after scan insertion
+
+All outputs are registered. In functional operation ``test_mode`` and ``scan_en`` are 0.
+
+Input words
+-----------
+
+Sample word (``in_config`` = 0)
+  One half-chip sample of both antennas of carrier ``in_carrier``.
+
+  ============  ==========================
+  bits          field
+  ============  ==========================
+  ``[7:0]``     antenna 0, I, two's complement
+  ``[15:8]``    antenna 0, Q
+  ``[23:16]``   antenna 1, I
+  ``[31:24]``   antenna 1, Q
+  ============  ==========================
+
+Packet word (``in_config`` = 1)
+  ============  ==========================
+  bits          field
+  ============  ==========================
+  ``[31:30]``   op: 0 no operation, 1 write, 2 read, 3 carrier command
+  ``[29:27]``   unit: 0 to 3 carrier, 4 top, 5 to 7 invalid
+  ``[26:20]``   register address
+  ``[19:0]``    write data, or the command
+  ============  ==========================
+
+  A carrier command (op 3) goes to a carrier unit and ignores the address. Its data is ``[11:10]`` = 1 for start and 2 for stop, and ``[9:0]`` the chip index of the carrier's next sample (start only). A packet with an invalid unit, op 3 to unit 4, or a command code of 0 or 3 does nothing and counts in ``BAD_PACKET``.
+
+Carrier start and the chip cadence
+----------------------------------
+
+A carrier is started by a start command. The next sample word of that carrier accepted after the command is its *anchor*: the on-time sample of the chip whose index within the half-slot is the command's chip index ``c0``. Nothing else marks a sample as on-time, so the front end must send the start command between the half-late sample of one chip and the on-time sample of the next.
+
+Let ``t0`` be the anchor's acceptance cycle. Chip period ``p`` (p = 0, 1, ...) is the window of cycles ``t0 + 96p`` to ``t0 + 96p + 95``, and the chip index of period ``p`` is ``(c0 + p) mod 1024``. Within each window:
+
+- the first sample of the carrier accepted in the window is the on-time sample ``s[2p]``;
+- the second is the half-late sample ``s[2p+1]``;
+- a third or later sample is dropped and counted in ``EXTRA``;
+- a sample missing when the window ends is written as zero and counted in ``MISSING`` (0, 1 or 2 a window);
+- an on-time sample accepted after the window's first cycle counts in ``LATE``.
+
+So an on-time sample that arrives one cycle late is still the on-time sample of its chip, and one that arrives one cycle early is the third sample of the previous window. The ring never slips by half a chip.
+
+Anchor refusal. A start is refused, and counts in ``REFUSED``, while the core is in reset, during an MBIST run and for 100 cycles after reset release or the end of a run. If the anchor's acceptance cycle lies at a multiple of 96 cycles from the anchor of another running carrier, the anchor is refused too: the sample is dropped, the carrier stays stopped, and its bit in ``CLASH`` is set. Two running carriers therefore never have soft symbols due in the same cycle.
+
+A start of a running carrier restarts it. A stop halts the carrier at once. Its chips in flight, its partial symbols and the soft symbols in its retimer queue are discarded.
+
+Half-slot structure
+-------------------
+
+A half-slot is 1,024 chips. By chip index:
+
+=============  ===============
+chips          content
+=============  ===============
+0 to 399       data
+400 to 463     MAC, first half
+464 to 559     pilot
+560 to 623     MAC, second half
+624 to 1023    data
+=============  ===============
+
+A data symbol is 16 chips starting at a chip index that is a multiple of 16 (25 symbols in each data part). A MAC symbol is the 128 chips 400 to 463 and 560 to 623 of one half-slot.
+
+Output words
+------------
+
+Soft symbol (``out_config`` = 0)
+  ============  ==========================
+  bits          field
+  ============  ==========================
+  ``[11:0]``    I, two's complement
+  ``[23:12]``   Q, two's complement (0 for a MAC symbol)
+  ``[28:24]``   Walsh code k (data) or slot j (MAC)
+  ``[29]``      0 data, 1 MAC
+  ``[31:30]``   carrier
+  ============  ==========================
+
+Read-back (``out_config`` = 1)
+  ============  ==========================
+  bits          field
+  ============  ==========================
+  ``[19:0]``    register value
+  ``[20]``      0
+  ``[27:21]``   register address
+  ``[30:28]``   unit
+  ``[31]``      0
+  ============  ==========================
+
+``out_data`` is 0 whenever ``out_valid`` is 0.
+
+Release rule
+------------
+
+Every soft symbol has a reference sample. For Walsh code k of the data symbol that starts at chip period m, it is the on-time sample of period m + k. For MAC slot j of a half-slot, it is the on-time sample of the period whose chip index is 560 + j. A soft symbol leaves with ``out_valid`` = 1 in cycle ``t0 + 96n + 49152``, where n is the period of its reference sample. This is the nominal cycle of the reference plus 512 chips, whether the sample arrived on time, late or not at all.
+
+Symbols are produced only from chips equalized after the anchor: a data symbol whose first period would be before period 0 is skipped, and so is a MAC symbol whose chip 400 lies before period 0.
+
+A read-back leaves in the first cycle that is at least 16 cycles after its read packet was accepted, in which no soft symbol is due and no earlier read-back is waiting. Up to 8 read-backs wait. A read that finds 8 waiting is dropped and counts in ``RB_DROPPED``. A read-back and a soft symbol never meet in one cycle, because the symbol always has the cycle.
+
+Register map
+------------
+
+Registers are 20 bits wide, and unused bits read 0. A write to a status counter clears it, whatever the data. An unmapped address reads 0 and ignores writes.
+
+Carrier unit (0 to 3), one set in each partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ``MU``
+     - rw ``[7:0]``
+     - 0x40
+     - NLMS step, mu = MU / 256
+   * - 0x01
+     - ``TARGET``
+     - rw ``[7:0]``
+     - 0x40
+     - pilot amplitude T
+   * - 0x02
+     - ``PN_I``
+     - rw ``[15:0]``
+     - 0x0001
+     - I short PN state at the anchor
+   * - 0x03
+     - ``PN_Q``
+     - rw ``[15:0]``
+     - 0x0001
+     - Q short PN state at the anchor
+   * - 0x08
+     - ``STATUS``
+     - ro
+     - 0
+     - ``[0]`` running, ``[1]`` training, ``[2]`` zeroing taps, ``[3]`` in-use tap set, ``[7:4]`` LANES
+   * - 0x09
+     - ``LATE``
+     - ro, clear on write
+     - 0
+     - 16-bit saturating count
+   * - 0x0A
+     - ``MISSING``
+     - ro, clear on write
+     - 0
+     - 16-bit saturating count
+   * - 0x0B
+     - ``EXTRA``
+     - ro, clear on write
+     - 0
+     - 16-bit saturating count
+   * - 0x0C
+     - ``OUTPUT_CYCLES``
+     - ro
+     - 0
+     - lane cycles that the output filter took for its last chip (32 at four lanes)
+   * - 0x0D
+     - ``NLMS_PASSES``
+     - ro
+     - 0
+     - NLMS passes run over the last trained burst
+   * - 0x0E
+     - ``BURSTS``
+     - ro, clear on write
+     - 0
+     - bursts trained since the carrier was started, 16-bit saturating
+
+Top unit (4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ``ID``
+     - ro
+     - 0xCE042
+     - design identifier
+   * - 0x01
+     - ``CARRIERS``
+     - ro
+     - 0
+     - ``[3:0]`` running carriers
+   * - 0x02
+     - ``CLASH``
+     - ro, clear on write
+     - 0
+     - ``[3:0]`` sticky: a start was refused for a phase clash
+   * - 0x03
+     - ``REFUSED``
+     - ro, clear on write
+     - 0
+     - refused starts, 16-bit saturating
+   * - 0x04
+     - ``BAD_PACKET``
+     - ro, clear on write
+     - 0
+     - ignored packets, 16-bit saturating
+   * - 0x05
+     - ``RB_DROPPED``
+     - ro, clear on write
+     - 0
+     - dropped reads, 16-bit saturating
+   * - 0x06
+     - ``MAC_CLAMP``
+     - ro, clear on write
+     - 0
+     - ``[3:0]`` sticky: a ``MAC_COUNT`` write above 16 was clamped
+   * - 0x10 + c
+     - ``MAC_COUNT[c]``
+     - rw ``[4:0]``
+     - 0
+     - number of MAC slots of carrier c, at most 16
+   * - 0x40 + 16c + j
+     - ``MAC_INDEX[c][j]``
+     - rw ``[6:0]``
+     - 0
+     - MAC index of slot j of carrier c
+
+A write of more than 16 to ``MAC_COUNT`` stores 16 and sets the carrier's bit in ``MAC_CLAMP``. Slots j below ``MAC_COUNT`` are enabled, and slot j references chip 560 + j.
+
+Timing of register writes
+-------------------------
+
+Writes take effect in the cycle after acceptance, but the sequencer reads most registers only at fixed points, so the order of a write against the work in progress is defined as follows.
+
+- ``MU`` and ``TARGET`` are read when the training of a burst starts. A write during training applies to the next burst.
+- ``PN_I`` and ``PN_Q`` are read at the anchor. A write to a running carrier applies at its next start. The top keeps a copy of both for its descrambler, written by the same packet.
+- ``MAC_COUNT`` and ``MAC_INDEX`` are read when chip 400 of a half-slot is despread. A write between chips 400 and 623 applies to the next half-slot.
+- A read and a write of one register in successive packets are seen in packet order.
+
+Training and the tap sets
+-------------------------
+
+Each partition zeroes both tap sets of both antennas after reset, after every MBIST run and at every start, and the in-use set is then set 0. A burst is trained when its 96 pilot chips and the regressors of all of them lie at or after period 0. Training runs ``NLMS_PASSES`` passes (2 at four lanes, 1 at three) as given in the plan (section "Datapath arithmetic"). The output filter switches to the newly trained set at the first chip of the same half-slot whose index is 400 or more. Every other chip is filtered with the set in use before it.
+
+Resets
+------
+
+Each clock domain has its own reset.
+
+``rst_n``
+  Asserted asynchronously. Released through two flip-flops on ``clk`` at the top and two more in each partition. If ``rst_n`` is first sampled high at edge 0, input words are accepted from edge 2 on. The minimum low time is 3 cycles of ``clk``. It clears the core: the carriers stop, the retimer and despreader empty, registers take their reset values, the taps are zeroed, and an MBIST run is aborted with its status cleared. It does not touch the TAP, its instruction or its data registers. A run bit left at 1 in the TAP does not start a new MBIST run after ``rst_n``.
+
+``trst_n``
+  Asserted and released asynchronously, with no synchronizer, so the TAP leaves Test-Logic-Reset on the first ``tck`` edge after release when TMS is low. The minimum low time is 40 ns (one ``tck`` period). It resets the TAP controller to Test-Logic-Reset, selects IDCODE and clears the MBIST run bit, which aborts a run in progress two to three ``clk`` cycles later and drops all BIST enables. It does not touch the core's traffic, except that the end of an aborted run has the effect of any end of a run.
+
+Holding both resets together gives both effects.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b0001. There is no boundary register.
+
+=============  =============  ==========  ====================================================
+instruction    code           DR length   function
+=============  =============  ==========  ====================================================
+IDCODE         0b0010         32          0x1CE040D3, selected in Test-Logic-Reset
+MBIST_CTRL     0b1000         1           run bit, captures its own value, updated in Update-DR
+MBIST_STATUS   0b1001         26          status below, capture only
+BYPASS         0b1111         1           also every other code
+=============  =============  ==========  ====================================================
+
+MBIST_STATUS:
+
+=============  ======================================================================
+bits           field
+=============  ======================================================================
+``[0]``        busy
+``[1]``        done: the last run finished and was not aborted
+``[2]``        fail: some macro failed in the last run
+``[20:3]``     fail map, one bit a macro
+``[25:21]``    first failing macro: the lowest index in the map, 31 when none
+=============  ======================================================================
+
+Macro indices are 4c + 0 and 4c + 1 for the two rings of carrier c, 4c + 2 and 4c + 3 for its two tap macros, and 16 and 17 for the two retimer macros.
+
+MBIST
+-----
+
+A run starts on a rising edge of the run bit, synchronized to ``clk``. It clears the status, stops all carriers, empties the retimer and the despreader, and runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) over 512 addresses on every macro through its BIST port, in two groups: carriers 0 and 1 with the two retimer macros, then carriers 2 and 3. A collar skips addresses beyond its macro's depth. The run takes fewer than 10,400 cycles. While it runs, starts are refused and samples are dropped. When it ends, the partitions zero their taps again, and starts are refused for 100 more cycles. Clearing the run bit during a run aborts it. Setting it again starts a new run.
