@@ -1,0 +1,170 @@
+Lyrebird-CEQ integration notes
+==============================
+
+Lyrebird-CEQ is delivered as one hard block, ``lyrebird_ceq``, which contains four placed instances of the hardened partition ``ceq_carrier``. In the modem it sits between the digital front end on its west side and the turbo decoder on its east side, and its test and JTAG pins face the chip's test port on the south edge. It has no pads. What the block does at its ports is specified in *Lyrebird-CEQ interface*, and its design in *Lyrebird-CEQ plan*.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the routed databases of both levels. Chip integration needs the top's views. The partition's views are handed over as well, for hierarchical timing and for debug.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``lyrebird_ceq``
+     - ``ceq_carrier``
+   * - GDS
+     - the whole block, with the partitions and the kit's SRAM layouts merged in
+     - the partition, with its SRAMs
+   * - LEF
+     - outline, signal pins, supply taps on TopMetal2, and obstructions on every layer
+     - outline, signal pins on Metal2 and Metal4, supply pins on TopMetal1
+   * - Liberty
+     - timing model in the ``func`` mode at the slow and the fast corner
+     - the same, as used in the top's own build
+   * - netlist
+     - Verilog after scan insertion and any ECO, with partitions and SRAMs as instances
+     - Verilog after scan insertion and any ECO
+   * - SPEF
+     - slow corner with maximum RC, fast corner with minimum RC
+     - the same
+   * - SDC
+     - one file, mode chosen by ``MODE``: ``func``, ``shift``, ``capture``, ``mbist``, ``jtag``
+     - one file, modes ``func``, ``shift``, ``capture``, ``mbist``
+   * - scan definition
+     - the 16 chains, their order and lengths
+     - the 16 segments
+
+The block uses every layer up to TopMetal2 over its whole area, so no chip signal may be routed across it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - neighbour
+   * - west
+     - ``clk``, ``rst_n``, ``in_valid``, ``in_carrier[1:0]``, ``in_config``, ``in_data[31:0]``
+     - digital front end
+   * - east
+     - ``out_valid``, ``out_config``, ``out_data[31:0]``
+     - turbo decoder
+   * - south, middle
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - chip test port and JTAG
+
+The pin order along each edge is given with the floorplan in *Lyrebird-CEQ physical design*, and the top's LEF holds the exact positions.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - source
+   * - ``clk``
+     - 117.9648 MHz (96 times the 1.2288 Mcps chip rate), 25 MHz in scan shift
+     - the chip's clock generator, and in scan shift the chip's test port
+   * - ``tck``
+     - 25 MHz, asynchronous to ``clk``
+     - the chip's JTAG port
+
+The Liberty model gives the insertion delay from the ``clk`` pin to the block's registers, and the chip's tree should balance the block against the front end and the decoder with it. The port budgets that the block was closed against, one cycle of ``clk`` shared between the block and its neighbours, are in the plan (section "Port budgets"). In scan shift, ``tck`` must run in phase with ``clk``, because chain 15 passes through the TCK-domain data registers.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS, at 1.2 V (1.08 V at the slow corner). The SRAMs' array supply is joined to VDD inside the block. The chip grid feeds each rail at six taps on TopMetal2, three along the north edge and three along the south edge, at the positions in the top's LEF. The block's static IR-drop budget (plan, section "Power") runs from those taps inward, so the chip grid's own drop up to the taps must be budgeted by the chip.
+
+Scan and the test port
+----------------------
+
+The block has 16 scan chains, one per scan pair of the chip's test port, and chain k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain is more than 5% longer than the shortest, and the scan definition gives each chain's order and length. The last element of every chain is a rising-edge flop beside its ``scan_out`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - shift
+     - capture
+     - mission
+   * - ``test_mode``
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``clk``
+     - 25 MHz from the test port
+     - core clock
+     - core clock
+   * - ``tck``
+     - 25 MHz, in phase with ``clk``
+     - as the pattern needs
+     - chip JTAG
+   * - ``rst_n``
+     - held high
+     - may be pulsed, it drives every core reset directly
+     - functional reset
+   * - ``trst_n``, ``tms``
+     - both held high
+     - both held high
+     - chip JTAG
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed, which is why ``rst_n`` must stay high in shift. The TAP controller and the instruction register are not scanned, so ``trst_n`` and ``tms`` are held high to keep the controller in Test-Logic-Reset while the TCK-domain data registers shift.
+
+TAP and test registers
+----------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary register, since the chip's own boundary scan covers the block's pins. It is placed on the chip's JTAG chain, or selected by the chip's TAP, like any other 1149.1 TAP. The instructions, the IDCODE value, the MBIST registers and the macro indices are given in the interface (section "Test access port"). A memory test runs as follows.
+
+1. Load MBIST_CTRL and update it with 1. The run starts on that rising edge.
+2. Load MBIST_STATUS and capture it until busy reads 0. A change of status shows in the capture within 8 ``tck`` cycles.
+3. done at 1 and fail at 0 mean all 18 macros passed. Otherwise the fail map and the first failing macro name the macros that failed.
+4. To run again, update MBIST_CTRL with 0 and then with 1.
+
+A run takes fewer than 10,400 ``clk`` cycles (about 88 us). It stops every carrier, and while it runs samples are dropped and starts refused. The carriers must be started again after it.
+
+Reset sequence
+--------------
+
+``rst_n`` and ``trst_n`` are independent, and neither needs the other. Their effects and minimum lengths are given in the interface (section "Resets"). At power-up:
+
+1. Hold ``rst_n`` and ``trst_n`` low for at least their minimum lengths, with ``clk`` running.
+2. Release ``trst_n`` with ``tms`` high.
+3. Release ``rst_n``. Input words are accepted from the second ``clk`` edge at which it is seen high.
+4. Write each carrier's registers (``MU``, ``TARGET``, ``PN_I``, ``PN_Q``) and the top's ``MAC_COUNT`` and ``MAC_INDEX`` registers.
+5. At least 100 cycles after the release, send the start commands.
+
+The block zeroes its tap memories by itself after reset, so no memory needs to be written from outside.
+
+Start commands from the front end
+---------------------------------
+
+The block finds each carrier's chip timing from its start command alone, so the front end must keep these rules.
+
+- Each carrier's on-time sample of chip n + 1 is accepted exactly 96 cycles after that of chip n, and its half-late sample follows in the same 96-cycle window.
+- A carrier's start command is sent after the half-late sample of one chip and before the on-time sample of the next, and its chip index (0 to 1023 within the half-slot) names that next chip.
+- The anchors of running carriers lie in cycles that differ modulo 96. An anchor a multiple of 96 cycles from another running carrier's is refused, the carrier's bit in ``CLASH`` is set, and the carrier stays stopped. Spreading the four carriers' samples over the chip period, for example 24 cycles apart, keeps clear of this.
+- No start is sent within 100 cycles of the release of ``rst_n`` or of the end of an MBIST run.
+- ``PN_I`` and ``PN_Q`` are written before the start, because a write to a running carrier applies only at its next start.
+
+After the starts, ``CARRIERS``, ``CLASH`` and ``REFUSED`` read back through a read packet show whether every carrier is running. A start to a running carrier restarts it and discards its symbols in flight.
+
+What the decoder must know
+--------------------------
+
+- Every soft symbol leaves exactly 49,152 cycles (512 chips) after the nominal cycle of its reference sample, whether that sample arrived on time, late or not at all (interface, section "Release rule").
+- The output has no backpressure. The decoder takes a word in every cycle in which ``out_valid`` is 1.
+- Words with ``out_config`` at 1 are read-backs for the configuration host, not symbols.
+- The soft-symbol word (interface, section "Output words") carries I and Q as 12-bit two's complement values, the Walsh code or MAC slot, a MAC flag and the carrier. The scaling of I and Q is given in the plan (section "Descrambling and despreading").
+- A carrier releases at most one symbol per chip period, always at its own phase. Code k of a data symbol that starts at chip m leaves in the period of chip m + k + 512, so a data symbol's 16 codes come out in 16 successive periods. MAC slot j leaves 512 chips after chip 560 + j, which is chip 48 + j of the next half-slot.
+- After a start, data symbols that begin before the anchor, and a MAC symbol whose chip 400 lies before it, are skipped. Until the carrier's first burst has been trained, its taps are zero and its soft symbols are 0. A stop discards the carrier's symbols in flight.
