@@ -1,0 +1,991 @@
+`timescale 1ns / 1ps
+
+// Lyrebird-CEQ top-level testbench
+module lyrebird_ceq_tb;
+
+  localparam int MAX_LINES = 1 << 18;
+  localparam int MBIST_LIMIT = 10400;
+
+  // Time from the run bit's update edge to a busy bit that capture can still see:
+  // run bit synchronizer and start (up to 8 clk), status synchronizer into tck and the
+  // capture edge (up to 3 tck periods, 15 clk), rounded up.
+  localparam int MBIST_SLACK = 40;
+
+  localparam logic [31:0] IDCODE = 32'h1CE0_40D3;
+  localparam logic [19:0] DESIGN_ID = 20'hCE042;
+  localparam logic [3:0] IR_CAPTURE = 4'b0001;
+  localparam logic [3:0] IR_IDCODE = 4'b0010;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // MBIST_STATUS {first, map, fail, done, busy}
+  localparam logic [25:0] STATUS_IDLE = {5'd31, 18'd0, 1'b0, 1'b0, 1'b0};
+  localparam logic [25:0] STATUS_BUSY = {5'd31, 18'd0, 1'b0, 1'b0, 1'b1};
+  localparam logic [25:0] STATUS_DONE = {5'd31, 18'd0, 1'b0, 1'b1, 1'b0};
+
+  localparam logic [2:0] UNIT_TOP = 3'd4;
+  localparam logic [1:0] OP_WRITE = 2'd1;
+  localparam logic [1:0] OP_READ = 2'd2;
+  localparam logic [1:0] OP_COMMAND = 2'd3;
+
+  // Vector line kinds
+  localparam logic [3:0] KIND_SAMPLE = 4'd0;
+  localparam logic [3:0] KIND_PACKET = 4'd1;
+  localparam logic [3:0] KIND_CORE_RESET = 4'd2;
+  localparam logic [3:0] KIND_TAP_RESET = 4'd3;
+  localparam logic [3:0] KIND_RUN_BIT = 4'd4;
+  localparam logic [3:0] KIND_RESYNC = 4'd5;
+  localparam logic [3:0] KIND_END = 4'd15;
+
+  // Design ports
+  logic        clk;
+  logic        rst_n;
+  logic        in_valid;
+  logic [1:0]  in_carrier;
+  logic        in_config;
+  logic [31:0] in_data;
+  logic        out_valid;
+  logic        out_config;
+  logic [31:0] out_data;
+  logic        tck;
+  logic        trst_n;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        test_mode;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  lyrebird_ceq dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (in_valid),
+    .in_carrier (in_carrier),
+    .in_config  (in_config),
+    .in_data    (in_data),
+    .out_valid  (out_valid),
+    .out_config (out_config),
+    .out_data   (out_data),
+    .tck        (tck),
+    .trst_n     (trst_n),
+    .tms        (tms),
+    .tdi        (tdi),
+    .tdo        (tdo),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  int cycle;
+
+  ceq_tap_host tap (
+    .cycle (cycle),
+    .tck   (tck),
+    .tms   (tms),
+    .tdi   (tdi),
+    .tdo   (tdo)
+  );
+
+  // Core clock
+  real period_ns;
+
+  initial begin
+    period_ns = 8.4771;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Number of the next rising edge of clk
+  initial cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Bookkeeping
+  string test_name;
+  string cases_dir;
+  int    errors;
+  int    differences;
+  int    watchdog_cycles;
+  bit    outputs_checked;
+  bit    vectors_checked;
+  bit    directed_checked;
+
+  task automatic error(input string message);
+    errors++;
+    $display("ERROR at cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic difference(input string message);
+    differences++;
+    if (differences <= 10) $display("DIFFERENCE %0d: %s", differences, message);
+  endtask
+
+  task automatic stop(input string message);
+    $fatal(1, "BENCH FAIL: %s", message);
+  endtask
+
+  always @(negedge clk) begin
+    if (cycle > watchdog_cycles) stop($sformatf("watchdog at cycle %0d", cycle));
+  end
+
+  // Output rules that hold in every cycle after reset
+  always @(negedge clk) begin
+    if (outputs_checked) begin
+      assert (!$isunknown({out_valid, out_config}))
+        else $error("out_valid or out_config unknown");
+      assert (out_valid || out_data == 32'd0)
+        else $error("out_data is 0x%08x while out_valid is 0", out_data);
+    end
+  end
+
+  always @(posedge tck) begin
+    if (outputs_checked) begin
+      assert (!$isunknown(tdo))
+        else $error("tdo unknown");
+    end
+  end
+
+  // Inputs for rising edge n of clk are driven on the falling edge before it, and the
+  // outputs are sampled there too. A word is in cycle n when edge n samples it, on the
+  // inputs and the outputs alike, so a read-back that leaves 16 cycles after its packet
+  // is sampled by edge a + 16 when edge a accepted the packet.
+  task automatic drive_idle();
+    in_valid = 1'b0;
+    in_config = 1'b0;
+    in_carrier = 2'd0;
+    in_data = 32'd0;
+  endtask
+
+  task automatic next_cycle();
+    @(negedge clk);
+    drive_idle();
+  endtask
+
+  function automatic logic [31:0] packet(input logic [1:0] op, input logic [2:0] unit,
+                                         input logic [6:0] address, input logic [19:0] data);
+    return {op, unit, address, data};
+  endfunction
+
+  function automatic logic [31:0] readback(input logic [2:0] unit, input logic [6:0] address,
+                                           input logic [19:0] value);
+    return {1'b0, unit, address, 1'b0, value};
+  endfunction
+
+  function automatic string word_text(input logic config_bit, input logic [31:0] data);
+    if (config_bit)
+      return $sformatf("read-back 0x%08x (unit %0d, address 0x%02x, value 0x%05x)",
+                       data, data[30:28], data[27:21], data[19:0]);
+    return $sformatf("soft symbol 0x%08x", data);
+  endfunction
+
+  // Throughput figures from the read-back words
+  logic [19:0] output_cycles [4];
+  logic [19:0] nlms_passes [4];
+  logic [3:0]  output_cycles_seen;
+  logic [3:0]  nlms_passes_seen;
+
+  always @(negedge clk) begin
+    if (outputs_checked && out_valid && out_config && out_data[30:28] < 3'd4) begin
+      if (out_data[27:21] == 7'h0C) begin
+        output_cycles[out_data[29:28]] <= out_data[19:0];
+        output_cycles_seen[out_data[29:28]] <= 1'b1;
+      end
+      if (out_data[27:21] == 7'h0D) begin
+        nlms_passes[out_data[29:28]] <= out_data[19:0];
+        nlms_passes_seen[out_data[29:28]] <= 1'b1;
+      end
+    end
+  end
+
+  task automatic print_figures();
+    logic [19:0] largest_output_cycles;
+    logic [19:0] fewest_nlms_passes;
+    if (output_cycles_seen != 4'hF || nlms_passes_seen != 4'hF) begin
+      error($sformatf("OUTPUT_CYCLES read back from carriers %b and NLMS_PASSES from %b, not all four",
+                      output_cycles_seen, nlms_passes_seen));
+      return;
+    end
+    largest_output_cycles = output_cycles[0];
+    fewest_nlms_passes = nlms_passes[0];
+    for (int c = 1; c < 4; c++) begin
+      if (output_cycles[c] > largest_output_cycles) largest_output_cycles = output_cycles[c];
+      if (nlms_passes[c] < fewest_nlms_passes) fewest_nlms_passes = nlms_passes[c];
+    end
+    $display("FIGURE output_cycles %0d", largest_output_cycles);
+    $display("FIGURE nlms_passes %0d", fewest_nlms_passes);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Vector runs
+  // ------------------------------------------------------------------
+
+  logic [71:0] in_lines [MAX_LINES];
+  logic [71:0] out_lines [MAX_LINES];
+
+  // first cycle of each epoch from which outputs are not compared (a kind 4 or 5 line)
+  longint ignore_from [$];
+  longint in_end_cycle;
+  longint out_last_cycle;
+  int     epoch_count;
+
+  longint base;
+  int     player_epoch;
+  int     check_epoch;
+  int     check_index;
+
+  function automatic longint line_cycle(input logic [71:0] line);
+    return longint'(line[71:40]);
+  endfunction
+
+  function automatic logic [3:0] line_kind(input logic [71:0] line);
+    return line[39:36];
+  endfunction
+
+  function automatic bit is_word(input logic [71:0] line);
+    return line[39:36] == 4'd0 || line[39:36] == 4'd1;
+  endfunction
+
+  task automatic load_vectors(input string name);
+    string  in_path;
+    string  out_path;
+    int     file;
+    int     in_epochs;
+    longint last;
+    longint first_ignored;
+    logic [3:0] kind;
+    bit     ended;
+
+    in_path = {cases_dir, "/", name, "_in.hex"};
+    out_path = {cases_dir, "/", name, "_out.hex"};
+    file = $fopen(in_path, "r");
+    if (file == 0) stop({"cannot open ", in_path});
+    $fclose(file);
+    file = $fopen(out_path, "r");
+    if (file == 0) stop({"cannot open ", out_path});
+    $fclose(file);
+
+    // all ones marks lines past the end of a file
+    for (int i = 0; i < MAX_LINES; i++) begin
+      in_lines[i] = '1;
+      out_lines[i] = '1;
+    end
+    $readmemh(in_path, in_lines);
+    $readmemh(out_path, out_lines);
+
+    // input file: epochs, ignore windows and the end
+    in_epochs = 0;
+    last = 0;
+    first_ignored = -1;
+    ended = 0;
+    for (int i = 0; i < MAX_LINES && !ended; i++) begin
+      kind = line_kind(in_lines[i]);
+      if (in_lines[i] === '1) stop({in_path, " has no end line"});
+      if (line_cycle(in_lines[i]) < last) stop($sformatf("%s line %0d is out of cycle order", in_path, i + 1));
+      last = line_cycle(in_lines[i]);
+      if ((kind == KIND_RUN_BIT || kind == KIND_RESYNC) && first_ignored < 0) first_ignored = last;
+      case (kind)
+        KIND_SAMPLE, KIND_PACKET, KIND_CORE_RESET, KIND_TAP_RESET, KIND_RUN_BIT: ;
+        KIND_RESYNC: begin
+          ignore_from.push_back(first_ignored);
+          in_epochs++;
+          first_ignored = -1;
+          last = 0;
+        end
+        KIND_END: begin
+          ignore_from.push_back(first_ignored < 0 ? 64'sh7FFF_FFFF_FFFF : first_ignored);
+          in_end_cycle = last;
+          ended = 1;
+        end
+        default: stop($sformatf("%s line %0d has unknown kind %0d", in_path, i + 1, kind));
+      endcase
+    end
+    epoch_count = in_epochs + 1;
+
+    // output file: same epochs, one word a cycle
+    in_epochs = 0;
+    last = -1;
+    out_last_cycle = 0;
+    ended = 0;
+    for (int i = 0; i < MAX_LINES && !ended; i++) begin
+      kind = line_kind(out_lines[i]);
+      if (out_lines[i] === '1) stop({out_path, " has no end line"});
+      case (kind)
+        KIND_SAMPLE, KIND_PACKET: begin
+          if (line_cycle(out_lines[i]) <= last)
+            stop($sformatf("%s line %0d is out of cycle order or repeats a cycle", out_path, i + 1));
+          last = line_cycle(out_lines[i]);
+          if (in_epochs == epoch_count - 1) out_last_cycle = last;
+        end
+        KIND_RESYNC: begin
+          in_epochs++;
+          last = -1;
+        end
+        KIND_END: ended = 1;
+        default: stop($sformatf("%s line %0d has unknown kind %0d", out_path, i + 1, kind));
+      endcase
+    end
+    if (in_epochs != epoch_count - 1)
+      stop($sformatf("%s has %0d resync lines and %s has %0d", in_path, epoch_count - 1, out_path, in_epochs));
+  endtask
+
+  // Output checker, one call a cycle
+  task automatic check_vector_cycle();
+    longint now;
+    logic [71:0] expected;
+
+    // what is left of a finished epoch lies in its ignore window or is missing
+    while (check_epoch < player_epoch) begin
+      while (is_word(out_lines[check_index])) begin
+        if (line_cycle(out_lines[check_index]) < ignore_from[check_epoch])
+          difference($sformatf("epoch %0d cycle %0d: expected %s, none came", check_epoch,
+                               line_cycle(out_lines[check_index]),
+                               word_text(out_lines[check_index][36], out_lines[check_index][31:0])));
+        check_index++;
+      end
+      if (line_kind(out_lines[check_index]) == KIND_RESYNC) check_index++;
+      check_epoch++;
+    end
+
+    now = longint'(cycle) - base;
+    if (now < 0 || now >= ignore_from[check_epoch]) return;
+
+    while (is_word(out_lines[check_index]) && line_cycle(out_lines[check_index]) < now) begin
+      difference($sformatf("epoch %0d cycle %0d: expected %s, none came", check_epoch,
+                           line_cycle(out_lines[check_index]),
+                           word_text(out_lines[check_index][36], out_lines[check_index][31:0])));
+      check_index++;
+    end
+
+    expected = out_lines[check_index];
+    if (is_word(expected) && line_cycle(expected) == now) begin
+      if (!out_valid)
+        difference($sformatf("epoch %0d cycle %0d: expected %s, none came", check_epoch, now,
+                             word_text(expected[36], expected[31:0])));
+      else if (out_config !== expected[36] || out_data !== expected[31:0])
+        difference($sformatf("epoch %0d cycle %0d: expected %s, got %s", check_epoch, now,
+                             word_text(expected[36], expected[31:0]), word_text(out_config, out_data)));
+      check_index++;
+    end else if (out_valid) begin
+      difference($sformatf("epoch %0d cycle %0d: unexpected %s", check_epoch, now,
+                           word_text(out_config, out_data)));
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (vectors_checked) check_vector_cycle();
+  end
+
+  // TAP operations of the player; one runs at a time
+  bit tap_busy;
+  bit resync_done;
+
+  task automatic set_run_bit(input logic value);
+    logic [3:0]  captured;
+    logic [63:0] shifted;
+    wait (!tap_busy);
+    tap_busy = 1'b1;
+    tap.scan_ir(IR_MBIST_CTRL, captured);
+    tap.scan_dr(1, {63'd0, value}, shifted);
+    tap_busy = 1'b0;
+  endtask
+
+  task automatic poll_mbist(input logic [31:0] data);
+    logic [3:0]  captured;
+    logic [63:0] shifted;
+    int polls;
+    wait (!tap_busy);
+    tap_busy = 1'b1;
+    tap.scan_ir(IR_MBIST_STATUS, captured);
+    polls = 0;
+    forever begin
+      tap.scan_dr(26, 64'd0, shifted);
+      if (data[31] ? !shifted[0] : shifted[1]) break;
+      polls++;
+      if (polls > 150) stop("MBIST status never reached the resync condition");
+    end
+    tap_busy = 1'b0;
+    resync_done = 1'b1;
+  endtask
+
+  task automatic pulse_trst(input int length_ns);
+    @(posedge clk);
+    #1;
+    trst_n = 1'b0;
+    #(length_ns);
+    trst_n = 1'b1;
+  endtask
+
+  // Reset at the start of a run: rst_n low for 6 edges, trst_n low for 6 clk periods
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    drive_idle();
+    repeat (6) next_cycle();
+    trst_n = 1'b1;
+    rst_n = 1'b1;
+  endtask
+
+  typedef enum {PLAYING, RESYNCING, ENDING} player_state_t;
+
+  task automatic run_vectors(input string name);
+    player_state_t state;
+    int     index;
+    longint now;
+    longint reset_release;
+    longint end_edge;
+    int     resync_wait;
+    logic [71:0] line;
+
+    load_vectors(name);
+    $display("playing %s_in.hex: %0d epochs", name, epoch_count);
+    watchdog_cycles = 1000;
+    for (int i = 0; i < MAX_LINES && line_kind(in_lines[i]) != KIND_END; i++) begin
+      if (line_kind(in_lines[i]) == KIND_RESYNC)
+        watchdog_cycles += int'(line_cycle(in_lines[i])) + int'(in_lines[i][15:0]) + 30000;
+    end
+    watchdog_cycles += int'(in_end_cycle) + int'(out_last_cycle) + 1000;
+
+    base = 64'sh7FFF_FFFF_FFFF;
+    player_epoch = 0;
+    check_epoch = 0;
+    check_index = 0;
+    tap_busy = 1'b0;
+    power_on_reset();
+    base = longint'(cycle) + 2;
+    outputs_checked = 1'b1;
+    vectors_checked = 1'b1;
+
+    state = PLAYING;
+    index = 0;
+    reset_release = -1;
+    end_edge = 0;
+    resync_wait = 0;
+    forever begin
+      if (longint'(cycle) == reset_release) rst_n = 1'b1;
+      now = longint'(cycle) - base;
+
+      if (state == PLAYING) begin
+        while (state == PLAYING && line_cycle(in_lines[index]) == now) begin
+          line = in_lines[index];
+          index++;
+          case (line_kind(line))
+            KIND_SAMPLE: begin
+              in_valid = 1'b1;
+              in_config = 1'b0;
+              in_carrier = line[33:32];
+              in_data = line[31:0];
+            end
+            KIND_PACKET: begin
+              in_valid = 1'b1;
+              in_config = 1'b1;
+              in_carrier = 2'd0;
+              in_data = line[31:0];
+            end
+            KIND_CORE_RESET: begin
+              rst_n = 1'b0;
+              reset_release = longint'(cycle) + longint'(line[31:0]);
+            end
+            KIND_TAP_RESET: begin
+              fork
+                pulse_trst(int'(line[31:0]));
+              join_none
+            end
+            KIND_RUN_BIT: begin
+              fork
+                set_run_bit(line[0]);
+              join_none
+            end
+            KIND_RESYNC: begin
+              resync_done = 1'b0;
+              resync_wait = int'(line[15:0]);
+              state = RESYNCING;
+              fork
+                poll_mbist(line[31:0]);
+              join_none
+            end
+            KIND_END: begin
+              state = ENDING;
+              end_edge = base + (in_end_cycle > out_last_cycle ? in_end_cycle : out_last_cycle) + 200;
+            end
+            default: ;
+          endcase
+        end
+      end else if (state == RESYNCING) begin
+        // The new cycle 0 is set one edge ahead, so the checker never sees half a change.
+        if (resync_done) begin
+          base = longint'(cycle) + resync_wait + 1;
+          player_epoch++;
+          state = PLAYING;
+        end
+      end else if (longint'(cycle) >= end_edge) begin
+        break;
+      end
+
+      next_cycle();
+    end
+
+    // final flush
+    vectors_checked = 1'b0;
+    while (is_word(out_lines[check_index])) begin
+      if (line_cycle(out_lines[check_index]) < ignore_from[check_epoch])
+        difference($sformatf("epoch %0d cycle %0d: expected %s, none came", check_epoch,
+                             line_cycle(out_lines[check_index]),
+                             word_text(out_lines[check_index][36], out_lines[check_index][31:0])));
+      check_index++;
+    end
+    if (name == "workload") print_figures();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Directed runs
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    int          edge_number;
+    logic [31:0] data;
+  } expected_readback_t;
+
+  expected_readback_t expected_readbacks [$];
+
+  task automatic check_directed_cycle();
+    while (expected_readbacks.size() > 0 && expected_readbacks[0].edge_number < cycle) begin
+      difference($sformatf("cycle %0d: expected %s, none came", expected_readbacks[0].edge_number,
+                           word_text(1'b1, expected_readbacks[0].data)));
+      void'(expected_readbacks.pop_front());
+    end
+    if (expected_readbacks.size() > 0 && expected_readbacks[0].edge_number == cycle) begin
+      if (!out_valid)
+        difference($sformatf("cycle %0d: expected %s, none came", cycle,
+                             word_text(1'b1, expected_readbacks[0].data)));
+      else if (out_config !== 1'b1 || out_data !== expected_readbacks[0].data)
+        difference($sformatf("cycle %0d: expected %s, got %s", cycle,
+                             word_text(1'b1, expected_readbacks[0].data), word_text(out_config, out_data)));
+      void'(expected_readbacks.pop_front());
+    end else if (out_valid) begin
+      difference($sformatf("cycle %0d: unexpected %s with no traffic", cycle, word_text(out_config, out_data)));
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (directed_checked) check_directed_cycle();
+  end
+
+  // These are called on a falling edge of clk and return on the next one.
+  task automatic send_packet(input logic [31:0] word);
+    in_valid = 1'b1;
+    in_config = 1'b1;
+    in_carrier = 2'd0;
+    in_data = word;
+    next_cycle();
+  endtask
+
+  task automatic write_register(input logic [2:0] unit, input logic [6:0] address, input logic [19:0] value);
+    send_packet(packet(OP_WRITE, unit, address, value));
+  endtask
+
+  // With no traffic and no read-back waiting, the word leaves 16 cycles after the packet.
+  task automatic read_register(input logic [2:0] unit, input logic [6:0] address, input logic [19:0] value);
+    expected_readback_t entry;
+    entry.edge_number = cycle + 16;
+    entry.data = readback(unit, address, value);
+    expected_readbacks.push_back(entry);
+    send_packet(packet(OP_READ, unit, address, 20'd0));
+  endtask
+
+  // rst_n sampled low by 3 edges, the minimum; returns before the first accepted edge
+  task automatic pulse_core_reset();
+    rst_n = 1'b0;
+    repeat (3) next_cycle();
+    rst_n = 1'b1;
+    repeat (2) next_cycle();
+  endtask
+
+  // trst_n low for 40 ns, the minimum
+  task automatic pulse_tap_reset();
+    trst_n = 1'b0;
+    #40;
+    trst_n = 1'b1;
+  endtask
+
+  task automatic expect_tap(input string what, input logic [63:0] got, input logic [63:0] expected);
+    if (got !== expected) error($sformatf("%s: got 0x%0x, expected 0x%0x", what, got, expected));
+  endtask
+
+  task automatic load_ir(input logic [3:0] code);
+    logic [3:0] captured;
+    tap.scan_ir(code, captured);
+    expect_tap($sformatf("IR capture while loading %b", code), 64'(captured), 64'(IR_CAPTURE));
+  endtask
+
+  task automatic read_idcode(input string after);
+    logic [63:0] shifted;
+    tap.scan_dr(32, 64'd0, shifted);
+    expect_tap({"IDCODE without an IR load after ", after}, shifted, 64'(IDCODE));
+  endtask
+
+  task automatic expect_status(input string what, input logic [25:0] expected);
+    logic [63:0] shifted;
+    tap.scan_dr(26, 64'd0, shifted);
+    expect_tap({"MBIST_STATUS ", what}, shifted, 64'(expected));
+  endtask
+
+  // Shifts a new run bit in and checks the one that was captured
+  task automatic shift_run_bit(input string what, input logic value, input logic captured);
+    logic [63:0] shifted;
+    tap.scan_dr(1, {63'd0, value}, shifted);
+    expect_tap({"MBIST_CTRL ", what}, shifted, 64'(captured));
+  endtask
+
+  // BYPASS: 0 captured, then the pattern one bit late
+  task automatic check_bypass(input string what);
+    logic [63:0] pattern;
+    logic [63:0] shifted;
+    pattern = {$urandom(), $urandom()};
+    tap.scan_dr(40, pattern, shifted);
+    expect_tap({"BYPASS data register with ", what}, shifted & 64'hFF_FFFF_FFFF, {pattern[38:0], 1'b0} & 64'hFF_FFFF_FFFF);
+  endtask
+
+  task automatic check_tdo_idle();
+    @(posedge tck);
+    if (tdo !== 1'b0) error("tdo is not 0 in Run-Test/Idle");
+  endtask
+
+  task automatic run_jtag();
+    logic [63:0] shifted;
+    logic [3:0]  captured;
+    logic [25:0] status;
+    int   age;
+    int   last_busy;
+    int   run_bit_cycle;
+    logic unused;
+    bit   done;
+
+    watchdog_cycles = 30000;
+    power_on_reset();
+    repeat (2) next_cycle();
+    outputs_checked = 1'b1;
+    directed_checked = 1'b1;
+    read_register(UNIT_TOP, 7'h00, DESIGN_ID);
+
+    // TAP reset by trst_n
+    read_idcode("trst_n at power-on");
+    check_tdo_idle();
+    load_ir(IR_BYPASS);
+    check_bypass("BYPASS");
+    @(negedge clk);
+    pulse_tap_reset();
+    read_idcode("a 40 ns trst_n pulse");
+
+    // TAP reset by five TMS=1 clocks, from Run-Test/Idle and from Shift-DR
+    load_ir(IR_BYPASS);
+    tap.reset_by_tms();
+    read_idcode("five TMS=1 clocks from Run-Test/Idle");
+    load_ir(IR_MBIST_STATUS);
+    tap.step(1'b1, 1'b0, unused);
+    tap.step(1'b0, 1'b0, unused);
+    tap.step(1'b0, 1'b0, unused);
+    repeat (3) tap.step(1'b0, 1'b1, unused);
+    tap.reset_by_tms();
+    read_idcode("five TMS=1 clocks from Shift-DR");
+    check_tdo_idle();
+
+    // Every code but IDCODE and the MBIST pair selects BYPASS
+    for (int code = 0; code < 16; code++) begin
+      if (code == IR_IDCODE || code == IR_MBIST_CTRL || code == IR_MBIST_STATUS) continue;
+      load_ir(4'(code));
+      check_bypass($sformatf("code %b", 4'(code)));
+    end
+    load_ir(IR_IDCODE);
+    tap.scan_dr(32, 64'd0, shifted);
+    expect_tap("IDCODE loaded through the IR", shifted, 64'(IDCODE));
+
+    // An instruction shifted from the first tck edge after trst_n rises must load,
+    // because trst_n reaches the TAP controller without a synchronizer.
+    // TMS rests at 0 for the first edge, then 1, 1, 0, 0 reach Shift-IR.
+    trst_n = 1'b0;
+    #45;
+    @(negedge tck);
+    #5;
+    trst_n = 1'b1;
+    tap.step(1'b1, 1'b0, unused);
+    tap.step(1'b1, 1'b0, unused);
+    tap.step(1'b0, 1'b0, unused);
+    tap.step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) tap.step(i == 3, IR_BYPASS[i], captured[i]);
+    tap.step(1'b1, 1'b0, unused);
+    tap.step(1'b0, 1'b0, unused);
+    expect_tap("IR capture in a scan from the first tck edge after trst_n", 64'(captured), 64'(IR_CAPTURE));
+    check_bypass("BYPASS shifted from the first tck edge after trst_n");
+
+    // MBIST with no traffic
+    load_ir(IR_MBIST_CTRL);
+    shift_run_bit("after trst_n", 1'b1, 1'b0);
+    run_bit_cycle = tap.update_cycle;
+    load_ir(IR_MBIST_STATUS);
+    done = 0;
+    last_busy = -1;
+    age = 0;
+    while (!done && age < MBIST_LIMIT + 2000) begin
+      // One capture is placed just after the limit, so a slow run cannot hide between
+      // polls. The capture edge comes 16 to 19 clk cycles after a scan starts.
+      if (cycle < run_bit_cycle + MBIST_LIMIT + MBIST_SLACK && cycle + 200 > run_bit_cycle + MBIST_LIMIT + MBIST_SLACK)
+        wait (cycle >= run_bit_cycle + MBIST_LIMIT + MBIST_SLACK - 16);
+      tap.scan_dr(26, 64'd0, shifted);
+      status = shifted[25:0];
+      age = tap.capture_cycle - run_bit_cycle;
+      if (status[0]) begin
+        last_busy = age;
+        expect_tap($sformatf("MBIST_STATUS while busy, %0d cycles after the run bit rose", age),
+                   64'(status), 64'(STATUS_BUSY));
+        if (age > MBIST_LIMIT + MBIST_SLACK)
+          error($sformatf("MBIST still busy %0d cycles after the run bit rose", age));
+      end
+      if (status[1]) done = 1;
+    end
+    if (last_busy < 0) error("MBIST busy never seen");
+    if (!done) error("MBIST done never seen");
+    expect_tap("MBIST_STATUS at the end of the run", 64'(status), 64'(STATUS_DONE));
+    $display("MBIST: busy at %0d and done at %0d cycles after the run bit rose", last_busy, age);
+
+    // clearing the run bit after the run leaves the result
+    load_ir(IR_MBIST_CTRL);
+    shift_run_bit("after the run", 1'b0, 1'b1);
+    load_ir(IR_MBIST_STATUS);
+    expect_status("after the run bit was cleared", STATUS_DONE);
+    check_tdo_idle();
+
+    repeat (100) next_cycle();
+  endtask
+
+  // Random traffic: samples on every carrier and packets of every kind, starts included
+  task automatic random_input_traffic(input int cycles);
+    logic [2:0]  unit;
+    logic [1:0]  op;
+    logic [19:0] data;
+    repeat (cycles) begin
+      case ($urandom_range(0, 9))
+        0, 1, 2, 3: ;
+        4, 5, 6, 7: begin
+          in_valid = 1'b1;
+          in_carrier = 2'($urandom_range(0, 3));
+          in_data = $urandom();
+        end
+        default: begin
+          op = 2'($urandom_range(0, 3));
+          unit = $urandom_range(0, 4) == 0 ? 3'($urandom_range(4, 7)) : 3'($urandom_range(0, 3));
+          data = 20'($urandom());
+          if (op == OP_COMMAND && $urandom_range(0, 1) == 1) data[11:10] = 2'd1;
+          in_valid = 1'b1;
+          in_config = 1'b1;
+          in_data = packet(op, unit, 7'($urandom()), data);
+        end
+      endcase
+      next_cycle();
+    end
+  endtask
+
+  // Registers for the read after each reset: carrier MU, TARGET, PN_I and PN_Q, top
+  // MAC_COUNT and MAC_INDEX. Written values avoid the reset value.
+  task automatic pick_register(input int number, output logic [2:0] unit, output logic [6:0] address,
+                               output logic [19:0] reset_value, output logic [19:0] value);
+    logic [1:0] carrier;
+    carrier = 2'(number);
+    case (number % 6)
+      0: begin unit = {1'b0, carrier}; address = 7'h00; reset_value = 20'h40;   value = 20'($urandom_range(0, 'h3F)); end
+      1: begin unit = {1'b0, carrier}; address = 7'h01; reset_value = 20'h40;   value = 20'($urandom_range('h41, 'hFF)); end
+      2: begin unit = {1'b0, carrier}; address = 7'h02; reset_value = 20'h0001; value = 20'($urandom_range(2, 'hFFFF)); end
+      3: begin unit = {1'b0, carrier}; address = 7'h03; reset_value = 20'h0001; value = 20'($urandom_range(2, 'hFFFF)); end
+      4: begin unit = UNIT_TOP; address = 7'h10 + 7'(carrier); reset_value = 20'h0; value = 20'($urandom_range(1, 16)); end
+      default: begin
+        unit = UNIT_TOP;
+        address = 7'h40 + 7'(16 * carrier) + 7'($urandom_range(0, 15));
+        reset_value = 20'h0;
+        value = 20'($urandom_range(1, 'h7F));
+      end
+    endcase
+  endtask
+
+  task automatic set_register(input logic [2:0] unit, input logic [6:0] address, input logic [19:0] value);
+    next_cycle();
+    write_register(unit, address, value);
+    read_register(unit, address, value);
+    repeat (20) next_cycle();
+  endtask
+
+  task automatic run_reset_min();
+    int          traffic_cycles;
+    int          seed;
+    logic [2:0]  unit;
+    logic [6:0]  address;
+    logic [19:0] reset_value;
+    logic [19:0] value;
+
+    watchdog_cycles = 60000;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+
+    // Random start: rst_n low for one edge only, trst_n never, then random traffic
+    trst_n = 1'b1;
+    rst_n = 1'b0;
+    drive_idle();
+    next_cycle();
+    rst_n = 1'b1;
+    traffic_cycles = $urandom_range(100, 3000);
+    $display("random traffic for %0d cycles before the first full reset", traffic_cycles);
+    fork
+      random_input_traffic(traffic_cycles);
+      tap.random_steps(int'(real'(traffic_cycles) * period_ns / 40.0));
+    join
+    next_cycle();
+
+    // Both resets at their minimum lengths; from here on no word may leave unasked
+    fork
+      pulse_tap_reset();
+      pulse_core_reset();
+      begin
+        @(negedge clk);
+        outputs_checked = 1'b1;
+        directed_checked = 1'b1;
+      end
+    join
+    read_register(3'd0, 7'h00, 20'h40);
+    read_register(3'd1, 7'h01, 20'h40);
+    read_register(3'd2, 7'h02, 20'h0001);
+    read_register(3'd3, 7'h03, 20'h0001);
+    read_register(UNIT_TOP, 7'h00, DESIGN_ID);
+    read_register(UNIT_TOP, 7'h01, 20'h0);
+    read_register(UNIT_TOP, 7'h12, 20'h0);
+    read_register(UNIT_TOP, 7'h04, 20'h0);
+    read_idcode("trst_n and rst_n together");
+    load_ir(IR_MBIST_STATUS);
+    expect_status("after both resets", STATUS_IDLE);
+    expect_status("later after both resets", STATUS_IDLE);
+    load_ir(IR_MBIST_CTRL);
+    shift_run_bit("after both resets", 1'b0, 1'b0);
+
+    // rst_n alone during a run: the core resets, the TAP keeps its instruction and run bit
+    set_register(3'd1, 7'h00, 20'h5A);
+    shift_run_bit("before the run", 1'b1, 1'b0);
+    load_ir(IR_MBIST_STATUS);
+    expect_status("during the run", STATUS_BUSY);
+    @(negedge clk);
+    pulse_core_reset();
+    read_register(3'd1, 7'h00, 20'h40);
+    repeat (20) next_cycle();
+    expect_status("after rst_n aborted the run", STATUS_IDLE);
+    expect_status("later after rst_n aborted the run", STATUS_IDLE);
+    load_ir(IR_MBIST_CTRL);
+    shift_run_bit("after rst_n", 1'b0, 1'b1);
+
+    // trst_n alone during a run: the TAP resets and the run is aborted, the core keeps its state
+    set_register(3'd2, 7'h00, 20'h33);
+    shift_run_bit("before the run", 1'b1, 1'b0);
+    load_ir(IR_MBIST_STATUS);
+    expect_status("during the run", STATUS_BUSY);
+    @(negedge clk);
+    pulse_tap_reset();
+    next_cycle();
+    read_register(3'd2, 7'h00, 20'h33);
+    read_idcode("trst_n alone");
+    load_ir(IR_MBIST_STATUS);
+    expect_status("after trst_n aborted the run", STATUS_IDLE);
+    load_ir(IR_MBIST_CTRL);
+    shift_run_bit("after trst_n", 1'b0, 1'b0);
+
+    // both together during a run
+    set_register(3'd3, 7'h00, 20'h21);
+    shift_run_bit("before the run", 1'b1, 1'b0);
+    load_ir(IR_MBIST_STATUS);
+    expect_status("during the run", STATUS_BUSY);
+    @(negedge clk);
+    fork
+      pulse_tap_reset();
+      pulse_core_reset();
+    join
+    read_register(3'd3, 7'h00, 20'h40);
+    read_idcode("both resets during a run");
+    load_ir(IR_MBIST_STATUS);
+    expect_status("after both resets aborted the run", STATUS_IDLE);
+    expect_status("later after both resets aborted the run", STATUS_IDLE);
+    load_ir(IR_MBIST_CTRL);
+    shift_run_bit("after both resets", 1'b0, 1'b0);
+
+    // rst_n at every clk offset from the run bit's update edge. Depending on the offset,
+    // the pulse meets the bit inside the synchronizer or a run that has just started.
+    // Either way the rst_n rules give one outcome: a run in progress is aborted with its
+    // status cleared, and a run bit left at 1 starts no new run after rst_n, so busy
+    // stays 0 and the status reads as after reset while the run bit still reads 1.
+    for (int offset = 0; offset <= 12; offset++) begin
+      pick_register(offset, unit, address, reset_value, value);
+      set_register(unit, address, value);
+      shift_run_bit("before clearing", 1'b0, offset == 0 ? 1'b0 : 1'b1);
+      fork
+        shift_run_bit("before the offset reset", 1'b1, 1'b0);
+        begin
+          @(tap.update_dr);
+          @(negedge clk);
+          repeat (offset) @(negedge clk);
+          pulse_core_reset();
+          read_register(unit, address, reset_value);
+        end
+      join
+      repeat (20) next_cycle();
+      load_ir(IR_MBIST_STATUS);
+      expect_status($sformatf("after rst_n at offset %0d", offset), STATUS_IDLE);
+      expect_status($sformatf("later after rst_n at offset %0d", offset), STATUS_IDLE);
+      load_ir(IR_MBIST_CTRL);
+    end
+    shift_run_bit("after the offset resets", 1'b0, 1'b1);
+
+    repeat (200) next_cycle();
+  endtask
+
+  // ------------------------------------------------------------------
+
+  initial begin
+    errors = 0;
+    differences = 0;
+    watchdog_cycles = 100000;
+    outputs_checked = 1'b0;
+    vectors_checked = 1'b0;
+    directed_checked = 1'b0;
+    output_cycles_seen = 4'h0;
+    nlms_passes_seen = 4'h0;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'd0;
+    drive_idle();
+
+    if (!$value$plusargs("test=%s", test_name)) stop("no +test=NAME");
+    cases_dir = "tests/cases";
+    void'($value$plusargs("cases=%s", cases_dir));
+    $display("run %s, clk period %0.4f ns", test_name, period_ns);
+
+    case (test_name)
+      "jtag": run_jtag();
+      "reset_min": run_reset_min();
+      default: run_vectors(test_name);
+    endcase
+
+    directed_checked = 1'b0;
+    foreach (expected_readbacks[i])
+      difference($sformatf("cycle %0d: expected %s, none came", expected_readbacks[i].edge_number,
+                           word_text(1'b1, expected_readbacks[i].data)));
+    $display("FIGURE cycles %0d", cycle);
+    if (differences > 0) $display("%0d output differences in all", differences);
+    if (errors > 0 || differences > 0)
+      $display("BENCH FAIL: %0d errors, %0d output differences", errors, differences);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
