@@ -34,6 +34,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The top's retimer memory, needed only by the bench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
