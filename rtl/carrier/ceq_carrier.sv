@@ -178,7 +178,6 @@ module ceq_carrier #(
     logic       norm_load;
     logic       norm_accumulate;
     logic       norm_first;
-    logic [1:0] norm_index;
     logic       norm_skip;
     logic       divide_start;
     logic       divide_step;
@@ -237,7 +236,6 @@ module ceq_carrier #(
         .norm_load             (norm_load),
         .norm_accumulate       (norm_accumulate),
         .norm_first            (norm_first),
-        .norm_index            (norm_index),
         .norm_skip             (norm_skip),
         .divide_start          (divide_start),
         .divide_step           (divide_step),
@@ -601,7 +599,6 @@ module ceq_carrier #(
         .word_load        (norm_load),
         .accumulate       (norm_accumulate),
         .accumulate_first (norm_first),
-        .sample_index     (norm_index),
         .sample_skip      (norm_skip),
         .divide_start     (divide_start),
         .divide_step      (divide_step),

@@ -11,7 +11,6 @@ module ceq_normalizer (
     input  logic        word_load,
     input  logic        accumulate,
     input  logic        accumulate_first,
-    input  logic [1:0]  sample_index,
     input  logic        sample_skip,
     input  logic        divide_start,
     input  logic        divide_step,
@@ -26,6 +25,7 @@ module ceq_normalizer (
     logic [15:0] sample0;
     logic [15:0] sample1;
     logic [16:0] power;
+    logic [16:0] sample_power;
     logic [22:0] energy;
     logic [22:0] divisor;
     logic [22:0] remainder;
@@ -38,26 +38,30 @@ module ceq_normalizer (
         return 15'(value * value);
     endfunction
 
+    // Words shift down one sample a cycle after they are loaded
     always_ff @(posedge clk) begin
         if (word_load) begin
             word0 <= ring_word0;
             word1 <= ring_word1;
+        end else begin
+            word0 <= {16'd0, word0[63:16]};
+            word1 <= {16'd0, word1[63:16]};
         end
     end
 
     // Energy of one sample per antenna, end words only partly inside the regressor
-    assign sample0 = word0[16*sample_index +: 16];
-    assign sample1 = word1[16*sample_index +: 16];
-    assign power = 17'(square(sample0[7:0])) + 17'(square(sample0[15:8]))
-                 + 17'(square(sample1[7:0])) + 17'(square(sample1[15:8]));
+    assign sample0 = word0[15:0];
+    assign sample1 = word1[15:0];
+    assign sample_power = 17'(square(sample0[7:0])) + 17'(square(sample0[15:8]))
+                        + 17'(square(sample1[7:0])) + 17'(square(sample1[15:8]));
+
+    always_ff @(posedge clk) begin
+        power <= sample_skip ? 17'd0 : sample_power;
+    end
 
     always_ff @(posedge clk) begin
         if (accumulate) begin
-            if (accumulate_first) begin
-                energy <= sample_skip ? 23'd0 : 23'(power);
-            end else if (!sample_skip) begin
-                energy <= energy + 23'(power);
-            end
+            energy <= accumulate_first ? 23'(power) : energy + 23'(power);
         end
     end
 

@@ -23,8 +23,8 @@
 //               92, 93          current pilot stream: first two words, then 4m (m<15)
 //               58, 60          filter stream: first two words, then 62+2u (u<15)
 //               95              normalizer: first word, then 3+4u (u<16)
-//   normalizer  2..69           energy, one sample of each antenna a cycle
-//               70..94          reciprocal, one bit a cycle
+//   normalizer  2..69           |x|^2 of one sample of each antenna a cycle, summed a cycle later
+//               71..95          reciprocal, one bit a cycle
 //               1..9            q = MU r for the step of this period
 //   output      3               z of the chip filtered in the previous period
 //               46              z to the chp_ port register
@@ -74,7 +74,6 @@ module ceq_sequencer (
     output logic       norm_load,
     output logic       norm_accumulate,
     output logic       norm_first,
-    output logic [1:0] norm_index,
     output logic       norm_skip,
     output logic       divide_start,
     output logic       divide_step,
@@ -169,7 +168,6 @@ module ceq_sequencer (
     endfunction
 
     // Cadence counters
-    assign phase_next = (phase == 7'd95) ? 7'd0 : phase + 7'd1;
     assign period_count_next = (period_count == 9'd511) ? period_count : period_count + 9'd1;
     assign chip_next = chip + 10'd1;
     assign filter_chip_next = chip_next - 10'd439;
@@ -206,6 +204,7 @@ module ceq_sequencer (
         if (!rst_n) begin
             running <= 1'b0;
             phase <= '0;
+            phase_next <= 7'd1;
             period_count <= '0;
             period_index <= '0;
             chip <= '0;
@@ -218,6 +217,7 @@ module ceq_sequencer (
         end else if (anchor) begin
             running <= 1'b1;
             phase <= 7'd1;
+            phase_next <= 7'd2;
             period_count <= '0;
             period_index <= '0;
             chip <= anchor_chip;
@@ -232,6 +232,7 @@ module ceq_sequencer (
             switch_pending <= 1'b0;
         end else begin
             phase <= phase_next;
+            phase_next <= (phase_next == 7'd95) ? 7'd0 : phase_next + 7'd1;
             if (phase == 7'd1) begin
                 plan <= plan_made;
             end
@@ -276,7 +277,7 @@ module ceq_sequencer (
     logic [9:0]  sample_norm;
 
     assign active = running && !anchor && !stop;
-    assign cycle_plan = (phase == 7'd95) ? plan : current;
+    assign cycle_plan = (phase_next == 7'd0) ? plan : current;
     assign cycle_step = is_step(cycle_plan.training, cycle_plan.step);
     assign cycle_pending = is_pending(cycle_plan.training, cycle_plan.step);
     assign cycle_product = is_product(cycle_plan.training, cycle_plan.step);
@@ -395,9 +396,21 @@ module ceq_sequencer (
             norm_upper <= 1'b0;
         end else begin
             for (int stream = 0; stream < 4; stream++) begin
-                if (stream_read[stream]) begin
-                    stream_address[stream] <= ring_addr_next - 9'd1;
+                if (stream_read[stream] && !stream_first[stream]) begin
+                    stream_address[stream] <= stream_address[stream] - 9'd1;
                 end
+            end
+            if (stream_first[STREAM_PREVIOUS]) begin
+                stream_address[STREAM_PREVIOUS] <= sample_previous[9:1] - 9'd1;
+            end
+            if (stream_first[STREAM_CURRENT]) begin
+                stream_address[STREAM_CURRENT] <= sample_current[9:1] - 9'd1;
+            end
+            if (stream_first[STREAM_FILTER]) begin
+                stream_address[STREAM_FILTER] <= cycle_plan.filter_word - 9'd1;
+            end
+            if (stream_first[STREAM_NORMALIZER]) begin
+                stream_address[STREAM_NORMALIZER] <= sample_norm[9:1] - 9'd1;
             end
             if (stream_first[STREAM_PREVIOUS]) begin
                 stream_upper[STREAM_PREVIOUS] <= sample_previous[0];
@@ -517,7 +530,6 @@ module ceq_sequencer (
             norm_load <= 1'b0;
             norm_accumulate <= 1'b0;
             norm_first <= 1'b0;
-            norm_index <= '0;
             norm_skip <= 1'b0;
             divide_start <= 1'b0;
             divide_step <= 1'b0;
@@ -564,13 +576,12 @@ module ceq_sequencer (
             product_last <= active && cycle_product && phase_next == 7'd65;
             norm_enable <= active && (cycle_norm || cycle_product);
             norm_load <= active && cycle_norm && slot == 2'd1 && phase_next <= 7'd65;
-            norm_accumulate <= active && cycle_norm && phase_next >= 7'd2 && phase_next <= 7'd69;
-            norm_first <= phase_next == 7'd2;
-            norm_index <= norm_sample;
+            norm_accumulate <= active && cycle_norm && phase_next >= 7'd3 && phase_next <= 7'd70;
+            norm_first <= phase_next == 7'd3;
             norm_skip <= (norm_word == 5'd0 && norm_sample > {norm_upper, 1'b0})
                          || (norm_word == 5'd16 && norm_sample <= {norm_upper, 1'b0});
-            divide_start <= active && cycle_norm && phase_next == 7'd70;
-            divide_step <= active && cycle_norm && phase_next >= 7'd71 && phase_next <= 7'd94;
+            divide_start <= active && cycle_norm && phase_next == 7'd71;
+            divide_step <= active && cycle_norm && phase_next >= 7'd72 && phase_next <= 7'd95;
             scale_start <= active && cycle_product && phase_next == 7'd1;
             scale_step <= active && cycle_product && phase_next >= 7'd2 && phase_next <= 7'd9;
             train_enable <= active && cycle_plan.training;
