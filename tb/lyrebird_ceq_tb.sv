@@ -37,6 +37,8 @@ module lyrebird_ceq_tb;
   localparam logic [3:0] KIND_RUN_BIT = 4'd4;
   localparam logic [3:0] KIND_RESYNC = 4'd5;
   localparam logic [3:0] KIND_END = 4'd15;
+  localparam logic [3:0] KIND_SYMBOL = 4'd0;
+  localparam logic [3:0] KIND_READBACK = 4'd1;
 
   // Design ports
   logic        clk;
@@ -249,7 +251,7 @@ module lyrebird_ceq_tb;
   endfunction
 
   function automatic bit is_word(input logic [71:0] line);
-    return line[39:36] == 4'd0 || line[39:36] == 4'd1;
+    return line[39:36] == KIND_SYMBOL || line[39:36] == KIND_READBACK;
   endfunction
 
   task automatic load_vectors(input string name);
@@ -287,7 +289,7 @@ module lyrebird_ceq_tb;
     for (int i = 0; i < MAX_LINES && !ended; i++) begin
       kind = line_kind(in_lines[i]);
       if (in_lines[i] === '1) stop({in_path, " has no end line"});
-      if (line_cycle(in_lines[i]) < last) stop($sformatf("%s line %0d is out of cycle order", in_path, i + 1));
+      if (line_cycle(in_lines[i]) < last) stop($sformatf("%s entry %0d is out of cycle order", in_path, i + 1));
       last = line_cycle(in_lines[i]);
       if ((kind == KIND_RUN_BIT || kind == KIND_RESYNC) && first_ignored < 0) first_ignored = last;
       case (kind)
@@ -303,7 +305,7 @@ module lyrebird_ceq_tb;
           in_end_cycle = last;
           ended = 1;
         end
-        default: stop($sformatf("%s line %0d has unknown kind %0d", in_path, i + 1, kind));
+        default: stop($sformatf("%s entry %0d has unknown kind %0d", in_path, i + 1, kind));
       endcase
     end
     epoch_count = in_epochs + 1;
@@ -317,9 +319,9 @@ module lyrebird_ceq_tb;
       kind = line_kind(out_lines[i]);
       if (out_lines[i] === '1) stop({out_path, " has no end line"});
       case (kind)
-        KIND_SAMPLE, KIND_PACKET: begin
+        KIND_SYMBOL, KIND_READBACK: begin
           if (line_cycle(out_lines[i]) <= last)
-            stop($sformatf("%s line %0d is out of cycle order or repeats a cycle", out_path, i + 1));
+            stop($sformatf("%s entry %0d is out of cycle order or repeats a cycle", out_path, i + 1));
           last = line_cycle(out_lines[i]);
           if (in_epochs == epoch_count - 1) out_last_cycle = last;
         end
@@ -328,7 +330,7 @@ module lyrebird_ceq_tb;
           last = -1;
         end
         KIND_END: ended = 1;
-        default: stop($sformatf("%s line %0d has unknown kind %0d", out_path, i + 1, kind));
+        default: stop($sformatf("%s entry %0d has unknown kind %0d", out_path, i + 1, kind));
       endcase
     end
     if (in_epochs != epoch_count - 1)
@@ -382,26 +384,26 @@ module lyrebird_ceq_tb;
     if (vectors_checked) check_vector_cycle();
   end
 
-  // TAP operations of the player; one runs at a time
-  bit tap_busy;
+  // TAP operations of the player run one at a time, in the order of their tickets.
+  // Their arguments are copied when they are forked, since the player moves on at once.
+  int tap_tickets;
+  int tap_serving;
   bit resync_done;
 
-  task automatic set_run_bit(input logic value);
+  task automatic set_run_bit(input int ticket, input logic value);
     logic [3:0]  captured;
     logic [63:0] shifted;
-    wait (!tap_busy);
-    tap_busy = 1'b1;
+    wait (tap_serving == ticket);
     tap.scan_ir(IR_MBIST_CTRL, captured);
     tap.scan_dr(1, {63'd0, value}, shifted);
-    tap_busy = 1'b0;
+    tap_serving++;
   endtask
 
-  task automatic poll_mbist(input logic [31:0] data);
+  task automatic poll_mbist(input int ticket, input logic [31:0] data);
     logic [3:0]  captured;
     logic [63:0] shifted;
     int polls;
-    wait (!tap_busy);
-    tap_busy = 1'b1;
+    wait (tap_serving == ticket);
     tap.scan_ir(IR_MBIST_STATUS, captured);
     polls = 0;
     forever begin
@@ -410,7 +412,7 @@ module lyrebird_ceq_tb;
       polls++;
       if (polls > 150) stop("MBIST status never reached the resync condition");
     end
-    tap_busy = 1'b0;
+    tap_serving++;
     resync_done = 1'b1;
   endtask
 
@@ -456,7 +458,8 @@ module lyrebird_ceq_tb;
     player_epoch = 0;
     check_epoch = 0;
     check_index = 0;
-    tap_busy = 1'b0;
+    tap_tickets = 0;
+    tap_serving = 0;
     power_on_reset();
     base = longint'(cycle) + 2;
     outputs_checked = 1'b1;
@@ -494,21 +497,28 @@ module lyrebird_ceq_tb;
             end
             KIND_TAP_RESET: begin
               fork
-                pulse_trst(int'(line[31:0]));
+                automatic int length_ns = int'(line[31:0]);
+                pulse_trst(length_ns);
               join_none
             end
             KIND_RUN_BIT: begin
               fork
-                set_run_bit(line[0]);
+                automatic int ticket = tap_tickets;
+                automatic logic value = line[0];
+                set_run_bit(ticket, value);
               join_none
+              tap_tickets++;
             end
             KIND_RESYNC: begin
               resync_done = 1'b0;
               resync_wait = int'(line[15:0]);
               state = RESYNCING;
               fork
-                poll_mbist(line[31:0]);
+                automatic int ticket = tap_tickets;
+                automatic logic [31:0] data = line[31:0];
+                poll_mbist(ticket, data);
               join_none
+              tap_tickets++;
             end
             KIND_END: begin
               state = ENDING;
@@ -599,12 +609,13 @@ module lyrebird_ceq_tb;
     send_packet(packet(OP_READ, unit, address, 20'd0));
   endtask
 
-  // rst_n sampled low by 3 edges, the minimum; returns before the first accepted edge
+  // rst_n sampled low by 3 edges, the minimum. A read packet is offered in every cycle up
+  // to the first accepted edge, and none of them may return. Returns before that edge.
   task automatic pulse_core_reset();
     rst_n = 1'b0;
-    repeat (3) next_cycle();
+    repeat (3) send_packet(packet(OP_READ, UNIT_TOP, 7'h00, 20'd0));
     rst_n = 1'b1;
-    repeat (2) next_cycle();
+    repeat (2) send_packet(packet(OP_READ, UNIT_TOP, 7'h00, 20'd0));
   endtask
 
   // trst_n low for 40 ns, the minimum
@@ -871,12 +882,19 @@ module lyrebird_ceq_tb;
 
     // rst_n alone during a run: the core resets, the TAP keeps its instruction and run bit
     set_register(3'd1, 7'h00, 20'h5A);
+    for (int c = 0; c < 4; c++) begin
+      write_register(UNIT_TOP, 7'h10 + 7'(c), 20'(17 + c));
+      read_register(UNIT_TOP, 7'h10 + 7'(c), 20'd16);
+    end
+    read_register(UNIT_TOP, 7'h06, 20'hF);
     shift_run_bit("before the run", 1'b1, 1'b0);
     load_ir(IR_MBIST_STATUS);
     expect_status("during the run", STATUS_BUSY);
     @(negedge clk);
     pulse_core_reset();
     read_register(3'd1, 7'h00, 20'h40);
+    read_register(UNIT_TOP, 7'h06, 20'd0);
+    for (int c = 0; c < 4; c++) read_register(UNIT_TOP, 7'h10 + 7'(c), 20'd0);
     repeat (20) next_cycle();
     expect_status("after rst_n aborted the run", STATUS_IDLE);
     expect_status("later after rst_n aborted the run", STATUS_IDLE);

@@ -268,7 +268,7 @@ module ceq_lanes3_tb #(
       case (out_lines[i][39:36])
         4'd0: expected_chips.push_back(entry);
         4'd1: expected_reads.push_back(entry);
-        default: $fatal(1, "BENCH FAIL: lanes3_out.hex line %0d has kind %0d", i + 1, out_lines[i][39:36]);
+        default: $fatal(1, "BENCH FAIL: lanes3_out.hex entry %0d has kind %0d", i + 1, out_lines[i][39:36]);
       endcase
       if (entry.cycle > end_cycle) end_cycle = entry.cycle;
     end
@@ -303,7 +303,7 @@ module ceq_lanes3_tb #(
             cfg_write = 1'b0;
             cfg_addr = line[26:20];
           end
-          default: $fatal(1, "BENCH FAIL: lanes3_in.hex line %0d has kind %0d", index, line[39:36]);
+          default: $fatal(1, "BENCH FAIL: lanes3_in.hex entry %0d has kind %0d", index, line[39:36]);
         endcase
       end
       @(negedge clk);
