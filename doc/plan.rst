@@ -246,7 +246,7 @@ In each period the lanes first form the output chip from the in-use set, which r
      - 17 reads for the output, 17 for training, one write every second period
      - 17 reads for the output, about 11 for training, one write every second period
 
-At four lanes the first step of the second pass needs two regressors, the last pilot chip's for the pending update and the first pilot chip's for the products, so it reads 34 ring words for training instead of 17. At three lanes a step does not fit in one period. A step that ends inside a training window waits out the 6-cycle loop below, so one pass takes between 156 and 167 periods, and one pass runs per burst.
+At four lanes the first step of the second pass needs two regressors, the last pilot chip's for the pending update and the first pilot chip's for the products, so it reads 34 ring words for training instead of 17. At three lanes a step does not fit in one period, so each step spans two periods (22 lane cycles in the first, 21 in the second) and one pass runs per burst. The pass takes 194 periods, from the period of chip 576 to that of chip 769. Packing steps across period edges would bring it near the 156 periods that the lane cycles allow, but no output depends on it, because the set switch at chip 840 still has 71 chips of margin.
 
 NLMS loop
 ~~~~~~~~~
@@ -286,7 +286,7 @@ Each of the two long hops has a whole cycle for its wire. The normalizer keeps t
 Training and the set switch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The burst of a half-slot lies at chips 464 to 559. The regressor of its last pilot chip ends with the on-time sample of chip 575, so training starts in the period of chip 576. At four lanes each pass takes 96 periods, and the new set is ready after the final update in the period of chip 768. At three lanes the single pass ends by chip 744.
+The burst of a half-slot lies at chips 464 to 559. The regressor of its last pilot chip ends with the on-time sample of chip 575, so training starts in the period of chip 576. At four lanes each pass takes 96 periods, and the new set is ready after the final update in the period of chip 768. At three lanes the single pass ends in the period of chip 769.
 
 The output filter runs D = 440 chips behind the input. It reaches chip 400 of the same half-slot, the first MAC chip, in the period of input chip 840, and switches to the new set there. Both halves of every MAC symbol are therefore filtered with one set. The trained taps then serve the MAC chips around the burst and the 800 data chips that follow it. The next burst's training starts at chip 576 of the next half-slot and writes the set that went out of use at the switch.
 
@@ -302,7 +302,7 @@ The output filter runs D = 440 chips behind the input. It reaches chip 400 of th
    * - 672
      - second pass starts
    * - 768
-     - final update, new set ready (744 at three lanes)
+     - final update, new set ready (769 at three lanes)
    * - 840
      - the output filter reaches chip 400 of half-slot k and switches sets
    * - 576 of half-slot k + 1

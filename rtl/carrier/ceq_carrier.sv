@@ -167,6 +167,18 @@ module ceq_carrier #(
     logic       din_from_last;
     logic       hold_load;
     logic       last_load;
+    logic       write_capture;
+    logic [1:0] write_residue;
+    logic [5:0] write_address;
+    logic       write_last;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic       tap_capture;
+    logic [1:0] tap_residue;
+    logic [1:0] sample_residue;
+    logic       sample_last;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic       capture_partial;
+    logic       use_partial;
     logic       lane_select_error;
     logic       lane_apply_update;
     logic       lane_accumulate;
@@ -191,7 +203,9 @@ module ceq_carrier #(
     logic       training_start;
     logic       burst_done;
 
-    ceq_sequencer u_sequencer (
+    ceq_sequencer #(
+        .LANES (LANES)
+    ) u_sequencer (
         .clk                   (clk),
         .rst_n                 (reset_n),
         .anchor                (anchor),
@@ -210,7 +224,7 @@ module ceq_carrier #(
         .stream_load_upper     (stream_load_upper),
         .stream_load_lower     (stream_load_lower),
         .stream_shift          (stream_shift),
-        .stream_upper            (stream_upper),
+        .stream_upper          (stream_upper),
         .bus_valid             (bus_valid),
         .bus_stream            (bus_stream),
         .bus_high              (bus_high),
@@ -225,12 +239,22 @@ module ceq_carrier #(
         .din_from_last         (din_from_last),
         .hold_load             (hold_load),
         .last_load             (last_load),
+        .tap_capture           (tap_capture),
+        .write_capture         (write_capture),
+        .write_residue         (write_residue),
+        .write_address         (write_address),
+        .write_last            (write_last),
+        .tap_residue           (tap_residue),
+        .sample_residue        (sample_residue),
+        .sample_last           (sample_last),
         .lane_select_error     (lane_select_error),
         .lane_apply_update     (lane_apply_update),
         .lane_accumulate       (lane_accumulate),
         .lane_accumulate_first (lane_accumulate_first),
         .capture_train         (capture_train),
         .capture_filter        (capture_filter),
+        .capture_partial       (capture_partial),
+        .use_partial           (use_partial),
         .product_last          (product_last),
         .norm_enable           (norm_enable),
         .norm_load             (norm_load),
@@ -347,9 +371,7 @@ module ceq_carrier #(
     logic [15:0] lane_even0;
     logic [15:0] lane_odd0;
     logic [15:0] lane_even1;
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [15:0] lane_odd1;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     ceq_sram_512x64 u_ring0 (
         .clk       (clk),
@@ -424,6 +446,9 @@ module ceq_carrier #(
     logic                   tap_wen;
     logic                   tap_ren;
     logic [5:0]             tap_addr;
+    logic                   tap_men1;
+    logic                   tap_wen1;
+    logic [5:0]             tap_addr1;
     logic [63:0]            tap_din0;
     logic [63:0]            tap_din1;
     logic [63:0]            tap_bm0;
@@ -432,7 +457,9 @@ module ceq_carrier #(
     logic [63:0]            tap_data1;
     logic                   zeroing;
     logic [LANES-1:0][31:0] tap_updated;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [LANES-1:0][31:0] tap_word;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     ceq_tap_writer #(
         .LANES (LANES)
@@ -451,11 +478,18 @@ module ceq_carrier #(
         .load_from_last  (din_from_last),
         .hold_load       (hold_load),
         .last_load       (last_load),
+        .write_capture   (write_capture),
+        .write_residue   (write_residue),
+        .write_address   (write_address),
+        .write_last      (write_last),
         .zeroing         (zeroing),
         .tap_men         (tap_men),
         .tap_wen         (tap_wen),
         .tap_ren         (tap_ren),
         .tap_addr        (tap_addr),
+        .tap_men1        (tap_men1),
+        .tap_wen1        (tap_wen1),
+        .tap_addr1       (tap_addr1),
         .tap_din0        (tap_din0),
         .tap_din1        (tap_din1),
         .tap_bm0         (tap_bm0),
@@ -481,10 +515,10 @@ module ceq_carrier #(
 
     ceq_sram_64x64 u_tap1 (
         .clk       (clk),
-        .men       (tap_men),
-        .wen       (tap_wen),
+        .men       (tap_men1),
+        .wen       (tap_wen1),
         .ren       (tap_ren),
-        .addr      (tap_addr),
+        .addr      (tap_addr1),
         .din       (tap_din1),
         .bm        (tap_bm1),
         .dout      (tap_data1),
@@ -504,18 +538,73 @@ module ceq_carrier #(
     logic [31:0]            scaled_error;
     logic                   load_error;
 
-    // The sequencer runs the four-lane schedule only. At three lanes the odd
-    // taps of antenna 1 take no part, so LANES = 3 builds but does not equalize.
+    // At four lanes each lane keeps to one half of one tap macro word and its
+    // sample. At three lanes a read cycle delivers joint taps 4p to 4p + 3 and a
+    // lane cycle c takes joint taps 3c to 3c + 2, so lane i takes element
+    // (i - c) mod 4 of the word pair. For c mod 4 = 1 or 2 the elements of
+    // antenna 1 belong to the previous word pair, which the staging buffer holds
+    // (one for the taps, one for each sample stream).
     if (LANES == 4) begin : g_four
         assign lane_tap = {tap_data1[63:32], tap_data1[31:0], tap_data0[63:32], tap_data0[31:0]};
         assign lane_sample = {lane_odd1, lane_even1, lane_odd0, lane_even0};
         assign tap_read0 = {tap_word[1], tap_word[0]};
         assign tap_read1 = {tap_word[3], tap_word[2]};
     end else begin : g_three
-        assign lane_tap = {tap_data1[31:0], tap_data0[63:32], tap_data0[31:0]};
-        assign lane_sample = {lane_even1, lane_odd0, lane_even0};
-        assign tap_read0 = {tap_word[1], tap_word[0]};
-        assign tap_read1 = {tap_data1[63:32], tap_word[2]};
+        logic [3:0][31:0] fresh_taps;
+        logic [1:0][31:0] held_taps;
+        logic [3:0][15:0] fresh_samples;
+        logic [2:0][31:0] held_samples;
+        logic [1:0]       bus_stream_seen;
+        logic             bus_valid_seen;
+
+        // A_DOUT register at the tap macros, also for the BIST compare
+        always_ff @(posedge clk) begin
+            if (tap_capture || macro_bist_en) begin
+                fresh_taps <= {tap_data1, tap_data0};
+                held_taps <= fresh_taps[3:2];
+            end
+        end
+
+        // Antenna 1 samples of each stream's previous word pair
+        always_ff @(posedge clk) begin
+            bus_stream_seen <= bus_stream;
+            bus_valid_seen <= bus_valid;
+            if (bus_valid_seen) begin
+                held_samples[bus_stream_seen] <= {lane_odd1, lane_even1};
+            end
+        end
+
+        assign fresh_samples = {lane_odd1, lane_even1, lane_odd0, lane_even0};
+
+        for (genvar lane = 0; lane < 3; lane++) begin : g_feed
+            logic [1:0] tap_element;
+            logic [1:0] sample_element;
+            logic       tap_held;
+            logic       sample_held;
+            logic [15:0] sample;
+
+            assign tap_element = 2'(lane) - tap_residue;
+            assign sample_element = 2'(lane) - sample_residue;
+            assign tap_held = tap_element[1] && (tap_residue == 2'd1 || tap_residue == 2'd2);
+            assign sample_held = sample_element[1] && (sample_residue == 2'd1 || sample_residue == 2'd2);
+            assign lane_tap[lane] = tap_held ? held_taps[tap_element[0]] : fresh_taps[tap_element];
+
+            // Lane 2 of lane cycle 42 would take joint tap 128
+            always_comb begin
+                if (lane == 2 && sample_last) begin
+                    sample = 16'd0;
+                end else if (sample_held) begin
+                    sample = held_samples[bus_stream_seen][16*sample_element[0] +: 16];
+                end else begin
+                    sample = fresh_samples[sample_element];
+                end
+            end
+
+            assign lane_sample[lane] = sample;
+        end
+
+        assign tap_read0 = {fresh_taps[1], fresh_taps[0]};
+        assign tap_read1 = {fresh_taps[3], fresh_taps[2]};
     end
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -555,6 +644,8 @@ module ceq_carrier #(
         .lane_sum_q     (lane_sum_q),
         .capture_train  (capture_train),
         .capture_filter (capture_filter),
+        .capture_partial (capture_partial),
+        .use_partial    (use_partial),
         .pilot_i        (pilot_i),
         .pilot_q        (pilot_q),
         .target         (training_target),

@@ -16,6 +16,10 @@ module ceq_error_step #(
     input  logic [LANES-1:0][29:0] lane_sum_q,
     input  logic                   capture_train,
     input  logic                   capture_filter,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic                   capture_partial,
+    input  logic                   use_partial,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic                   pilot_i,
     input  logic                   pilot_q,
     input  logic [7:0]             target,
@@ -25,6 +29,8 @@ module ceq_error_step #(
     output logic [31:0]            chip_value
 );
 
+    logic signed [31:0] lane_total_i;
+    logic signed [31:0] lane_total_q;
     logic signed [31:0] sum_i;
     logic signed [31:0] sum_q;
     logic signed [19:0] total_i;
@@ -96,12 +102,32 @@ module ceq_error_step #(
 
     // Lane sums
     always_comb begin
-        sum_i = '0;
-        sum_q = '0;
+        lane_total_i = '0;
+        lane_total_q = '0;
         for (int lane = 0; lane < LANES; lane++) begin
-            sum_i = sum_i + 32'(signed'(lane_sum_i[lane]));
-            sum_q = sum_q + 32'(signed'(lane_sum_q[lane]));
+            lane_total_i = lane_total_i + 32'(signed'(lane_sum_i[lane]));
+            lane_total_q = lane_total_q + 32'(signed'(lane_sum_q[lane]));
         end
+    end
+
+    // At three lanes the products of a step span two periods with the filter
+    // between them, so the first period's lane sums wait here
+    if (LANES == 4) begin : g_four
+        assign sum_i = lane_total_i;
+        assign sum_q = lane_total_q;
+    end else begin : g_three
+        logic signed [31:0] partial_i;
+        logic signed [31:0] partial_q;
+
+        always_ff @(posedge train_clk) begin
+            if (capture_partial) begin
+                partial_i <= lane_total_i;
+                partial_q <= lane_total_q;
+            end
+        end
+
+        assign sum_i = lane_total_i + (use_partial ? partial_i : 32'sd0);
+        assign sum_q = lane_total_q + (use_partial ? partial_q : 32'sd0);
     end
 
     always_ff @(posedge clk) begin
