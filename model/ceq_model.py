@@ -609,6 +609,7 @@ class TopModel:
         self.run_bit = 0
         self.mbist = None
         self.ignoring = False
+        self.reset_until = -1
         base = 0
         segment = {"base": 0, "ignore": None, "resync": None, "end": None}
         self.segments.append(segment)
@@ -620,6 +621,9 @@ class TopModel:
                 raise ValueError(f"line at cycle {cycle} is out of order")
             previous = now
             self.check_mbist_window(now, kind)
+            if kind in (SAMPLE, PACKET) and now <= self.reset_until:
+                # words are accepted from the second edge after rst_n is first sampled high
+                continue
             if kind == SAMPLE:
                 self.sample(now, argument & 3, data)
             elif kind == PACKET:
@@ -764,6 +768,7 @@ class TopModel:
 
     def core_reset(self, now, length):
         release = now + length
+        self.reset_until = release + 1
         for carrier in range(4):
             self.end_life(carrier, now, "reset", margin=0)
             reset_carrier_registers(self.carrier_registers[carrier], now, release)

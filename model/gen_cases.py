@@ -8,6 +8,8 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 import sys
 from pathlib import Path
 
+import numpy as np
+
 import ceq_model as model
 from ceq_model import (ANCHOR, ANCHOR_CHIP, BURSTS, CARRIERS, CHIP, CLASH, CONFIG_READ, CORE_RESET, END, EXTRA,
                        ID, LATE, MAC_CLAMP, MAC_COUNT_BASE, MAC_INDEX_BASE, MISSING, MU, NLMS_PASSES_ADDRESS,
@@ -19,6 +21,12 @@ GENERATOR = "model/gen_cases.py"
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 PHASES = (5, 17, 29, 41)
 DEFAULT_MAC = (3, 10, 36, 67, 70, 101)
+
+# Chip indices for the inserted zero of a short PN generator. In the first MAC
+# half it lies between the anchor and the pilot state capture and in chips that
+# are despread after the set switch. In the burst it lies in the pilot replay.
+ZERO_IN_MAC = (404, 458)
+ZERO_IN_PILOT = (468, 552)
 
 
 def write_packet(unit, address, value):
@@ -82,6 +90,12 @@ class Segment:
         self.block(cycle, cycle + length + 1)
         self.control(cycle, CORE_RESET, length)
 
+    def refused_word(self, cycle, kind, argument, data):
+        """A word offered while the core is in reset, which the design must ignore."""
+        if not self.blocked_at(cycle) or cycle in self.words:
+            raise ValueError(f"cycle {cycle} is not a free cycle of a reset")
+        self.words[cycle] = (kind, argument, data)
+
     def lines(self):
         lines = [(cycle,) + word for cycle, word in self.words.items()]
         order = {SAMPLE: 1, PACKET: 1, ANCHOR_CHIP: 1, ANCHOR: 2, CONFIG_READ: 1, RESYNC: 3, END: 3}
@@ -119,6 +133,8 @@ class Carrier:
                     words[0] = None
                 elif fault == "drop_half_late":
                     words[1] = None
+                elif fault == "half_late":
+                    words[1] = (on_time + value, words[1][1])
                 elif fault == "extra":
                     words.append((on_time + value, self.link.word(2 * chip + 1) ^ 0x5A5A5A5A))
             for entry in words:
@@ -164,6 +180,22 @@ def link_for(seed, chips, anchor_chip, anchor_index, mac=DEFAULT_MAC, **options)
     """A forward link whose global chip `anchor_chip` has chip index `anchor_index`."""
     return ForwardLink(seed, chips, chip_index=(anchor_index - anchor_chip) % model.HALF_SLOT,
                        mac_indices=mac, **options)
+
+
+def pn_link(seed, chips, anchor_chip, anchor_index, zero_i, zero_q, **options):
+    """A link whose PN generators insert their zeros at chip indices within zero_i and zero_q.
+
+    The seeds were found by a search over the generators' start states. The check
+    keeps a change of channel model or anchor from moving a zero out of place.
+    """
+    link = link_for(seed, chips, anchor_chip, anchor_index, **options)
+    for name, column, (first, last) in (("I", 0, zero_i), ("Q", 1, zero_q)):
+        zeros = np.flatnonzero(link.pn_states[anchor_chip:anchor_chip + model.HALF_SLOT, column] == 0x4000)
+        index = anchor_index + int(zeros[0]) if zeros.size else None
+        if index is None or not first <= index <= last:
+            raise ValueError(f"seed {seed}: the {name} generator's inserted zero is at chip index {index}, "
+                             f"not in {first} to {last}")
+    return link
 
 
 def status_reads(carrier):
@@ -231,55 +263,71 @@ def workload():
 def cadence():
     """Late, missing and extra samples (R-03).
 
-    Carriers 0 and 1 run with faults in their sample streams: on-time samples one to 47
+    All four carriers run with faults in their sample streams: on-time samples one to 47
     cycles late, an on-time sample after its half-late one, one cycle early (the third
-    sample of the previous window), missing on-time, half-late and both, and extra
-    samples before and after the half-late one. The faults lie in the regressors of the
-    MAC symbol, the pilot burst and the first data symbol after it, so the trained soft
-    symbols check the ring alignment bit for bit, and every symbol must still leave at
-    its nominal cycle. LATE, MISSING and EXTRA are read back after the faults, one is
-    cleared by a write, and all are read again at the end.
+    sample of the previous window), missing on-time, half-late and both, extra samples
+    before and after the half-late one, and half-late samples in the last two cycles of
+    their window. Carriers 0 and 1 are anchored just before chip 400, so the faults lie
+    in the regressors of the MAC symbol, the pilot burst and the first data symbol after
+    it, and the trained soft symbols check the ring alignment bit for bit. Their PN
+    generators insert a zero inside the MAC chips (I) and the pilot burst (Q). Carrier 2
+    is anchored at chip 448, the last anchor whose burst trains, and carrier 3 at chip
+    449, whose burst does not. Every symbol must still leave at its nominal cycle.
+    LATE, MISSING and EXTRA are read back after the faults, one is cleared by a write,
+    and all are read again at the end with the burst counts.
     """
     length = 74000
     chips = length // CHIP + 20
     segment = Segment()
-    link0 = link_for(200, chips, 4, 392)
-    link1 = link_for(201, chips, 9, 396)
-    carrier0 = Carrier(0, link0)
-    carrier1 = Carrier(1, link1)
-    anchor0 = 4
-    anchor1 = 9
-    faults0 = {
-        2: [("late", 1)],
-        10: [("late", 20)],
-        30: [("extra", 70)],
-        50: [("drop_half_late", 0)],
-        75: [("late", 3)],
-        90: [("drop_on_time", 0)],
-        100: [("extra", 30)],
-        120: [("early", 1)],
-        140: [("drop_on_time", 0), ("drop_half_late", 0)],
-        160: [("late", 58)],
-        175: [("late", 47)],
-        200: [("late", 1)],
-        236: [("drop_half_late", 0)],
-        240: [("extra", 90)],
-    }
-    faults1 = {80: [("late", 2)], 130: [("extra", 80)], 233: [("drop_on_time", 0)]}
-    carrier0.stream(segment, 1, carrier0.chip_before(length - 300), {anchor0 + period: fault for period, fault in faults0.items()})
-    carrier1.stream(segment, 1, carrier1.chip_before(length - 300), {anchor1 + period: fault for period, fault in faults1.items()})
+    anchors = (4, 9, 3, 5)
+    links = [pn_link(105379, chips, 4, 392, ZERO_IN_MAC, ZERO_IN_PILOT),
+             pn_link(106751, chips, 9, 396, ZERO_IN_MAC, ZERO_IN_PILOT),
+             link_for(202, chips, 3, 448),
+             link_for(203, chips, 5, 449)]
+    carriers = [Carrier(number, links[number]) for number in range(4)]
+    faults = (
+        {
+            2: [("late", 1)],
+            10: [("late", 20)],
+            30: [("extra", 70)],
+            50: [("drop_half_late", 0)],
+            65: [("half_late", 94)],
+            75: [("late", 3)],
+            90: [("drop_on_time", 0)],
+            100: [("extra", 30)],
+            120: [("early", 1)],
+            140: [("drop_on_time", 0), ("drop_half_late", 0)],
+            160: [("late", 58)],
+            175: [("late", 47)],
+            185: [("half_late", 95)],
+            200: [("late", 1)],
+            236: [("drop_half_late", 0)],
+            240: [("extra", 90)],
+        },
+        {40: [("half_late", 95)], 80: [("late", 2)], 130: [("extra", 80)], 150: [("half_late", 94)],
+         233: [("drop_on_time", 0)]},
+        {20: [("half_late", 94)], 110: [("half_late", 95)], 190: [("late", 4)]},
+        {30: [("half_late", 95)], 140: [("half_late", 94)], 200: [("drop_half_late", 0)]},
+    )
+    for number, carrier in enumerate(carriers):
+        shifted = {anchors[number] + period: fault for period, fault in faults[number].items()}
+        carrier.stream(segment, 1, carrier.chip_before(length - 300), shifted)
     mac = (8, (3, 10, 36, 67, 70, 101, 1, 64))
-    cycle = carrier0.configure(segment, 110, anchor0, 0x60, 0x40, mac)
-    carrier1.configure(segment, cycle, anchor1, 0x50, 0x48, mac)
-    carrier0.start(segment, anchor0)
-    carrier1.start(segment, anchor1)
+    settings = ((0x60, 0x40), (0x50, 0x48), (0x58, 0x50), (0x48, 0x44))
+    cycle = 110
+    for number, carrier in enumerate(carriers):
+        mu, target = settings[number]
+        cycle = carrier.configure(segment, cycle, anchors[number], mu, target, mac)
+    for number, carrier in enumerate(carriers):
+        carrier.start(segment, anchors[number])
 
-    counters = [read_packet(carrier, address) for carrier in (0, 1) for address in (LATE, MISSING, EXTRA)]
+    counters = [read_packet(carrier, address) for carrier in range(4) for address in (LATE, MISSING, EXTRA)]
     cycle = segment.packets(30000, counters, spacing=4)
     cycle = segment.packets(cycle + 20, [write_packet(0, LATE, 0), read_packet(0, LATE)], spacing=4)
-    cycle = segment.packets(72900, counters + status_reads(0)[:1] + status_reads(1)[:1], spacing=4)
-    carrier0.stop(segment, 73300)
-    carrier1.stop(segment, 73300)
+    finals = [read_packet(carrier, address) for carrier in range(4) for address in (STATUS, BURSTS)]
+    cycle = segment.packets(72700, counters + finals, spacing=4)
+    for carrier in carriers:
+        carrier.stop(segment, 73300)
     return assemble([segment], length)
 
 
@@ -288,13 +336,17 @@ def reset_core():
 
     The first epoch starts two carriers, sets the MBIST run bit and pulses rst_n for 8
     cycles in the middle of the run, which aborts it, so the resync waits for busy=0. A
-    run bit left at 1 must not start a new run after rst_n. In the second epoch two
-    carriers run when rst_n is pulsed for the minimum 3 cycles. A read packet is sent in
-    the first cycle after the reset (cycle + 5) and must find the reset value of MU. A
-    start whose anchor falls in the 100-cycle window after the release is refused and
-    counted. Three carriers are then configured again and started in the middle of a
-    half-slot, just before chip 400, and their first trained outputs (the MAC symbols)
-    are checked against the model.
+    run bit left at 1 must not start a new run after rst_n. Writes offered at the first
+    two edges after the release must be ignored, which reads at the start of the second
+    epoch show. In the second epoch two carriers run when rst_n is pulsed for the
+    minimum 3 cycles. A read and a write offered at the two edges after the release are
+    ignored, and a read packet in the first accepted cycle (cycle + 5) must find the
+    reset value of MU. A start whose anchor falls in the 100-cycle window after the
+    release is refused and counted. Carriers 1 to 3 are then configured again and
+    started in the middle of a half-slot, just before chip 400, and their first trained
+    outputs (the MAC symbols) are checked against the model. Carrier 3's PN generators
+    insert a zero inside its MAC chips (I) and its pilot burst (Q). Carrier 0 is started
+    at chip 449, one chip too late for its burst to train.
     """
     chips_first = 80
     first = Segment()
@@ -309,6 +361,8 @@ def reset_core():
         carrier.start(first, 4 + number)
     first.control(2000, RUN_BIT, 1)
     first.core_reset(6000, 8)
+    first.refused_word(6008, PACKET, 0, write_packet(2, MU, 0x12))
+    first.refused_word(6009, PACKET, 0, write_packet(3, MU, 0x11))
     first.control(6300, RESYNC, (1 << 31) | 16)
 
     length = 72000
@@ -316,28 +370,33 @@ def reset_core():
     second = Segment()
     reset = 4112
     second.core_reset(reset, 3)
-    links = [link_for(310 + number, chips, 50 + number, (396, 392, 384)[number]) for number in range(3)]
-    carriers = [Carrier(number, links[number]) for number in range(3)]
-    for number in range(3):
-        carriers[number].stream(second, 1, carriers[number].chip_before(length - 300))
-    cycle = 110
+    indices = (449, 392, 384, 388)
+    links = [link_for(310 + number, chips, 50 + number, indices[number]) for number in range(3)]
+    links.append(pn_link(25101, chips, 53, indices[3], ZERO_IN_MAC, ZERO_IN_PILOT))
+    carriers = [Carrier(number, links[number]) for number in range(4)]
+    for carrier in carriers:
+        carrier.stream(second, 1, carrier.chip_before(length - 300))
+    cycle = second.packets(100, [read_packet(2, MU), read_packet(3, MU)], spacing=4)
     for number in range(2):
-        cycle = carriers[number].configure(second, cycle, 4 + number, 0x30)
+        cycle = carriers[number].configure(second, cycle + 4, 4 + number, 0x30)
     for number in range(2):
         carriers[number].start(second, 4 + number)
+    second.refused_word(reset + 3, PACKET, 0, read_packet(TOP, ID))
+    second.refused_word(reset + 4, PACKET, 0, write_packet(1, TARGET, 0x77))
     second.word(reset + 5, PACKET, 0, read_packet(0, MU))
     second.packets(reset + 6, [read_packet(TOP, REFUSED), read_packet(TOP, ID)], spacing=3)
     refused_chip = (reset + 30 - carriers[2].phase) // CHIP + 1
     carriers[2].start(second, refused_chip)
     cycle = second.packets(reset + 300, [read_packet(TOP, REFUSED), read_packet(TOP, CARRIERS),
-                                         read_packet(0, MU), read_packet(2, PN_I)], spacing=4)
+                                         read_packet(0, MU), read_packet(1, TARGET), read_packet(2, PN_I)],
+                           spacing=4)
     mac = (4, (3, 10, 36, 67))
-    for number in range(3):
-        cycle = carriers[number].configure(second, cycle + 10, 50 + number, (0x40, 0x70, 0x50)[number], None, mac)
-    for number in range(3):
-        carriers[number].start(second, 50 + number)
-    cycle = 71000
-    for number in range(3):
+    for number, carrier in enumerate(carriers):
+        cycle = carrier.configure(second, cycle + 10, 50 + number, (0x40, 0x70, 0x50, 0x60)[number], None, mac)
+    for number, carrier in enumerate(carriers):
+        carrier.start(second, 50 + number)
+    cycle = 70900
+    for number in range(4):
         cycle = second.packets(cycle, [read_packet(number, NLMS_PASSES_ADDRESS), read_packet(number, BURSTS),
                                        read_packet(number, OUTPUT_CYCLES_ADDRESS)], spacing=4)
     second.packets(cycle, [read_packet(TOP, REFUSED)], spacing=4)
@@ -355,7 +414,8 @@ def reset_tap():
     of the aborted run is refused and counted. In the second epoch the registers written
     before the run are read back unchanged, three carriers are started just before chip
     400 and trst_n is pulsed again in mid-traffic, which must leave the traffic alone.
-    The trained MAC symbols after it are checked bit for bit.
+    The trained MAC symbols after it are checked bit for bit. Carrier 2's PN generators
+    insert a zero inside its MAC chips (I) and its pilot burst (Q).
     """
     chips_first = 80
     first = Segment()
@@ -378,7 +438,8 @@ def reset_tap():
     length = 68000
     chips = length // CHIP + 20
     second = Segment()
-    links = [link_for(410 + number, chips, 4 + number, (396, 390, 398)[number]) for number in range(3)]
+    links = [link_for(410 + number, chips, 4 + number, (396, 390)[number]) for number in range(2)]
+    links.append(pn_link(1019940, chips, 6, 398, ZERO_IN_MAC, ZERO_IN_PILOT))
     carriers = [Carrier(number, links[number]) for number in range(3)]
     for carrier in carriers:
         carrier.stream(second, 1, carrier.chip_before(length - 300))
@@ -406,7 +467,9 @@ def mbist_traffic():
     sending samples into the run, and a start sent during the run is refused and
     counted. After the resync nothing from before the run may leave. REFUSED and the
     carrier status are read back, the four carriers are started again just before chip
-    400, and their trained MAC symbols are checked bit for bit.
+    400 with pilot amplitudes above 128, and their trained MAC symbols are checked bit
+    for bit. The first errors of their training are then larger than 128, and each
+    carrier's PN generators insert a zero inside its MAC chips (Q) and its pilot burst (I).
     """
     mbist = 52000
     chips_first = (mbist + 3500) // CHIP + 10
@@ -432,13 +495,16 @@ def mbist_traffic():
     length = 69000
     chips = length // CHIP + 20
     second = Segment()
-    links = [link_for(510 + number, chips, anchors[number], (396, 394, 398, 390)[number]) for number in range(4)]
+    seeds = (379047, 278678, 1162361, 397519)
+    links = [pn_link(seeds[number], chips, anchors[number], (396, 394, 398, 390)[number], ZERO_IN_PILOT, ZERO_IN_MAC)
+             for number in range(4)]
     carriers = [Carrier(number, links[number]) for number in range(4)]
     for carrier in carriers:
         carrier.stream(second, 1, carrier.chip_before(length - 300))
     cycle = 110
+    targets = (0xA0, 0xC8, 0x90, 0xF0)
     for number, carrier in enumerate(carriers):
-        cycle = carrier.configure(second, cycle, anchors[number])
+        cycle = carrier.configure(second, cycle, anchors[number], None, targets[number])
     for number, carrier in enumerate(carriers):
         carrier.start(second, anchors[number])
     second.packets(300, [read_packet(TOP, REFUSED), read_packet(0, STATUS), read_packet(3, STATUS)], spacing=4)
@@ -457,12 +523,13 @@ def mac():
     Two trained bursts of one carrier need about 165,000 cycles, so the run shows the
     switch point with one burst instead, and the set before the switch is the zeroed
     one. Carrier 0 is anchored at chip 398, so its MAC symbol spans chips 400 to 463
-    and 560 to 623 and both halves must be filtered with the newly trained set. The 16 slots hold index pairs i
-    and i + 64, whose Walsh codes differ only in the sign of the second half, most of
-    them idle in the channel. Carrier 1 is anchored at chip 430: its burst trains, and
-    its MAC symbol is skipped because chip 400 lies before the anchor. MAC_COUNT written
-    with 20 and 17 reads back 16 and sets MAC_CLAMP. A MAC_INDEX and a MAC_COUNT write
-    after chip 400 was despread apply only to the next half-slot.
+    and 560 to 623 and both halves must be filtered with the newly trained set. The 16
+    slots hold index pairs i and i + 64, whose Walsh codes differ only in the sign of
+    the second half, most of them idle in the channel. Carrier 1 is anchored at chip
+    448, the last anchor whose burst trains, and its MAC symbol is skipped because chip
+    400 lies before the anchor. MAC_COUNT written with 20 and 17 reads back 16 and sets
+    MAC_CLAMP. A MAC_INDEX and a MAC_COUNT write after chip 400 was despread apply only
+    to the next half-slot.
     """
     length = 67000
     chips = length // CHIP + 20
@@ -470,7 +537,7 @@ def mac():
     paths = [[(0.1, -0.2 + 0.8j), (1.2, 0.5 + 0.2j), (3.3, -0.2j)], [(0.9, 0.7 + 0.3j), (2.4, -0.4 + 0.1j)]]
     active = (3, 10, 36, 70, 101, 127)
     link0 = link_for(600, chips, 4, 398, mac=active, paths=paths)
-    link1 = link_for(601, chips, 9, 430, mac=active)
+    link1 = link_for(601, chips, 9, 448, mac=active)
     carrier0 = Carrier(0, link0)
     carrier1 = Carrier(1, link1)
     carrier0.stream(segment, 1, carrier0.chip_before(length - 300))
@@ -491,7 +558,7 @@ def mac():
                             spacing=4)
     segment.packets(cycle + 20, [read_packet(TOP, MAC_COUNT_BASE), read_packet(TOP, MAC_INDEX_BASE + 15),
                                  read_packet(TOP, MAC_CLAMP)], spacing=4)
-    segment.packets(66200, [read_packet(1, STATUS), read_packet(1, NLMS_PASSES_ADDRESS),
+    segment.packets(66200, [read_packet(1, STATUS), read_packet(1, NLMS_PASSES_ADDRESS), read_packet(1, BURSTS),
                             read_packet(0, BURSTS)], spacing=4)
     carrier0.stop(segment, 66600)
     carrier1.stop(segment, 66600)

@@ -67,6 +67,21 @@ def test_pn_inserted_zero(taps):
     assert text.index("0" * 15) <= insertions[0] < text.index("0" * 15) + 15
 
 
+def test_pn_link_places_the_inserted_zeros():
+    chips = 700
+    link = gen_cases.pn_link(105379, chips, 4, 392, gen_cases.ZERO_IN_MAC, gen_cases.ZERO_IN_PILOT)
+    bits_i, _ = pn_sequence(link.pn_registers(4)[0], PN_TAPS_I, chips - 4)
+    assert np.array_equal(bits_i, link.bits[4:, 0])
+    zero_i = 392 + int(np.flatnonzero(link.pn_states[4:, 0] == 0x4000)[0])
+    zero_q = 392 + int(np.flatnonzero(link.pn_states[4:, 1] == 0x4000)[0])
+    assert gen_cases.ZERO_IN_MAC[0] <= zero_i <= gen_cases.ZERO_IN_MAC[1]
+    assert gen_cases.ZERO_IN_PILOT[0] <= zero_q <= gen_cases.ZERO_IN_PILOT[1]
+    with pytest.raises(ValueError):
+        gen_cases.pn_link(105379, chips, 4, 392, gen_cases.ZERO_IN_PILOT, gen_cases.ZERO_IN_MAC)
+    with pytest.raises(ValueError):
+        gen_cases.pn_link(200, chips, 4, 392, gen_cases.ZERO_IN_MAC, gen_cases.ZERO_IN_PILOT)
+
+
 # Walsh codes
 
 @pytest.mark.parametrize("size", [16, 128])
@@ -243,6 +258,16 @@ def test_release_cycles(anchor_index):
         assert (word >> 29 & 1, word >> 24 & 31, word >> 30) == (mac, number, 0)
 
 
+@pytest.mark.parametrize("anchor_index, trained", [(448, True), (449, False)])
+def test_first_burst_trains_only_with_its_regressors_after_the_anchor(anchor_index, trained):
+    length = 46000
+    segment, carrier, t0 = single_carrier(anchor_index, length)
+    segment.packets(44000, [read_packet(0, model.BURSTS), read_packet(0, NLMS_PASSES_ADDRESS)], spacing=4)
+    carrier.stop(segment, length - 500)
+    _, readbacks = top_run(segment, length)
+    assert [word & 0xFFFFF for _, word in readbacks] == ([1, 2] if trained else [0, 0])
+
+
 # Cadence
 
 def test_cadence_rule_cases():
@@ -300,6 +325,36 @@ def test_cadence_keeps_release_cycles_and_counts():
     symbols, readbacks = top_run(segment, length)
     assert sorted(symbols) == sorted(expected_releases(t0, 0, stop, 0))
     assert [word & 0xFFFFF for _, word in readbacks] == [3, 2, 2]
+
+
+def test_half_late_sample_in_the_last_cycles_of_its_window():
+    t0 = 1000
+    samples = [(t0, 1), (t0 + 94, 2), (t0 + CHIP, 3), (t0 + CHIP + 95, 4), (t0 + 2 * CHIP, 5), (t0 + 3 * CHIP, 6),
+               (t0 + 3 * CHIP + 48, 7)]
+    words, events = chip_windows(t0, samples, t0 + CHIP * 4)
+    assert words[:6] == [1, 2, 3, 4, 5, None]
+    assert events == [(t0 + 3 * CHIP - 1, "MISSING", 1)]
+
+    # one cycle later it would open the next window as a late on-time sample
+    words, events = chip_windows(t0, [(t0, 1), (t0 + CHIP, 2), (t0 + CHIP + 48, 3)], t0 + CHIP * 2)
+    assert words == [1, None, 2, 3]
+
+
+def test_words_at_the_two_edges_after_a_reset_are_ignored():
+    length = 3000
+    segment = Segment()
+    reset = 1000
+    segment.core_reset(reset, 3)
+    segment.refused_word(reset + 3, model.PACKET, 0, read_packet(TOP, model.ID))
+    segment.refused_word(reset + 4, model.PACKET, 0, write_packet(1, model.MU, 0x11))
+    segment.word(reset + 5, model.PACKET, 0, write_packet(2, model.MU, 0x22))
+    segment.packets(reset + 40, [read_packet(1, model.MU), read_packet(2, model.MU)], spacing=4)
+    _, readbacks = top_run(segment, length)
+    assert [(cycle, word & 0xFFFFF) for cycle, word in readbacks] == [(reset + 56, 0x40), (reset + 60, 0x22)]
+    with pytest.raises(ValueError):
+        segment.refused_word(reset + 5, model.PACKET, 0, 0)
+    with pytest.raises(ValueError):
+        segment.refused_word(reset + 6, model.PACKET, 0, 0)
 
 
 # Read-back timing

@@ -465,6 +465,9 @@ module lyrebird_ceq_tb;
     outputs_checked = 1'b1;
     vectors_checked = 1'b1;
 
+    // Reads at the two edges before cycle 0 must be ignored, so no read-back may follow
+    repeat (2) send_packet(packet(OP_READ, UNIT_TOP, 7'h00, 20'd0));
+
     state = PLAYING;
     index = 0;
     reset_release = -1;
