@@ -1,4 +1,4 @@
-include = "signoff/ceq_carrier.limits.toml"
+include = ["signoff/ceq_carrier.limits.toml", "constraints/ceq_carrier_ports.toml"]
 design = "designs/ceq_carrier.json"
 
 [files]
@@ -45,48 +45,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after global placement"
 
-# Port budgets between the partition and the top, from the physical design's
-# "Port budgets". Every port is registered at the partition edge, and the top
-# takes 6.0 ns of the cycle for its flop and the wire across the band.
-[[timing.port]]
-name = "smp_*"
-input_ns = [0.0, 6.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "cfg_*"
-input_ns = [0.0, 6.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "bist_fail*"
-output_ns = [0.0, 6.0]
-load_ff = 20
-
-[[timing.port]]
-name = "bist_*"
-input_ns = [0.0, 6.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "chp_*"
-output_ns = [0.0, 6.0]
-load_ff = 20
-
-# Chain segments: the element before a segment may be a lockup latch that
-# opens half a period late, and the segment ends in one that opens at the fall
-[[timing.port]]
-name = "scan_in*"
-input_pct = [0.0, 60.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "scan_out*"
-output_pct = [0.0, 25.0]
-load_ff = 20
-
-# Clock, reset and static test controls
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 20

@@ -1,4 +1,4 @@
-include = "signoff/lyrebird_ceq.limits.toml"
+include = ["signoff/lyrebird_ceq.limits.toml", "constraints/lyrebird_ceq_ports.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,45 @@
+# Lyrebird-CEQ: model, testbench, flow and sign-off
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+include flow/Makefile.inc
+
+SIGNOFF_CORES ?= 6
+
+.PHONY: all model-test vectors bench mutants lanes3 early ci ci-function ci-flow signoff
+
+all: flow-place
+
+# Reference model and vectors
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+vectors:
+	python3 model/gen_cases.py
+
+# Testbench on the RTL, with mutants, at both levels
+bench:
+	signoff run signoff/lyrebird_ceq.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_lyrebird_ceq
+	signoff run signoff/ceq_carrier.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_ceq_carrier
+
+mutants:
+	signoff run signoff/lyrebird_ceq.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_lyrebird_ceq
+	signoff run signoff/ceq_carrier.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_ceq_carrier
+
+# Partition at three lanes (review finding R-07)
+lanes3:
+	scripts/own_check.sh lanes3 bash tests/lanes3/run.sh
+
+# Constraints and taps before routing, at both levels
+early: $(CARRIER)/4_place.odb $(TOP)/synth/1_2_yosys.v
+	signoff run signoff/ceq_carrier.toml --early $(CARRIER)/4_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early_ceq_carrier
+	signoff run signoff/lyrebird_ceq.toml --early $(TOP)/synth/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/early_lyrebird_ceq
+
+# CI: the function checks beside the partition's flow
+ci-function: model-test mutants lanes3
+
+ci-flow: flow-ci early
+
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow

@@ -1,0 +1,145 @@
+# Lyrebird-CEQ top-level constraints, one file for every mode
+
+source /opt/signoff/sdc.tcl
+
+# Mode
+# Sign-off names the mode in MODE. The flow leaves it unset and gets one set of
+# constraints at the core period with scan_en and test_mode free, so that repair
+# sees the functional and the shift paths together.
+if {[info exists ::MODE]} {
+    set mode $::MODE
+} elseif {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+} else {
+    set mode flow
+}
+if {$mode ni {func shift capture mbist jtag flow}} {
+    error "unknown mode $mode for lyrebird_ceq"
+}
+
+# clk
+set period [expr {$mode eq "shift" ? 40.0 : 8.4771}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# tck
+create_clock -name tck -period 40.0 [get_ports tck]
+set_clock_uncertainty -setup 0.25 [get_clocks tck]
+set_clock_uncertainty -hold 0.05 [get_clocks tck]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+switch $mode {
+    func - jtag - mbist {
+        # mission, TAP and BIST traffic: the reset synchronizers are in the path
+        set_case_analysis 0 [get_ports test_mode]
+
+        # mission, TAP and BIST traffic: flops take D, clock gates follow their enables
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    shift {
+        # tester shift: resets bypass the synchronizers
+        set_case_analysis 1 [get_ports test_mode]
+
+        # tester shift: flops take SCD and every clock gate is open
+        set_case_analysis 1 [get_ports scan_en]
+    }
+    capture {
+        # at-speed capture: resets bypass the synchronizers
+        set_case_analysis 1 [get_ports test_mode]
+
+        # at-speed capture: flops take D
+        set_case_analysis 0 [get_ports scan_en]
+    }
+}
+
+# MBIST enables
+# In BIST runs the controller's enable registers hold 1, so the collars' BIST
+# paths to the macros are timed and the mission paths through their muxes are not.
+if {$mode eq "mbist"} {
+    # BIST runs: both groups' enable registers at 1
+    set_case_analysis 1 [get_pins -of_objects [get_cells {u_mbist_controller.bist_en*}] -filter "direction == output"]
+}
+
+# Crossings between clk and tck
+# Outside shift the two clocks are asynchronous, and every crossing goes
+# through a synchronizer. Each direction keeps a bound of one core period so
+# that the bits of a crossing word arrive within one sampling cycle. In shift
+# the tester runs both clocks in phase and the chains cross through lockup
+# latches, so the crossings are timed as they stand.
+if {$mode ne "shift"} {
+    # tck to clk: synchronizer bound, one core period
+    set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] 8.0
+
+    # clk to tck: synchronizer bound, one core period
+    set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] 8.0
+
+    # tck to clk: asynchronous, the synchronizer takes care of hold
+    set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+
+    # clk to tck: asynchronous, the synchronizer takes care of hold
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+}
+
+# Port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets
+set core [at_mean_arrival clk]
+set test [at_mean_arrival tck]
+
+# Samples and packets from the front end
+set_input_delay {*}$core -max 3.4 [get_ports in_*]
+set_input_delay {*}$core -min 0.0 [get_ports in_*]
+
+# Soft symbols and read-backs to the decoder
+set_output_delay {*}$core -max 4.2 [get_ports out_*]
+set_output_delay {*}$core -min 0.0 [get_ports out_*]
+
+# Scan pairs: 16 ns in and 18 ns out of the 40 ns shift cycle, the same
+# shares of the period in the other modes
+set scan_input [expr {$mode eq "shift" ? 16.0 : 0.4 * $period}]
+set scan_output [expr {$mode eq "shift" ? 18.0 : 0.45 * $period}]
+set_input_delay {*}$core -max $scan_input [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max $scan_output [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+
+# TAP: tdi and tms sampled on the rising edge, tdo launched on the falling edge
+set_input_delay {*}$test -max 16.0 [get_ports {tdi tms}]
+set_input_delay {*}$test -min 0.0 [get_ports {tdi tms}]
+set_output_delay {*}$test -max 18.0 [get_ports tdo]
+set_output_delay {*}$test -min 0.0 [get_ports tdo]
+
+# Free test controls in the flow
+if {$mode eq "flow"} {
+    set_input_delay {*}$core -max [expr {0.4 * $period}] [get_ports {test_mode scan_en}]
+    set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en}]
+}
+
+# rst_n
+set_input_delay {*}$core 0.0 [get_ports rst_n]
+
+# rst_n is asserted asynchronously and released through the top's synchronizer,
+# so its path gets a bound of one core period instead of a clk check
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 8.0
+
+# no removal check on an asynchronous input, the synchronizer covers release
+set_false_path -hold -from [get_ports rst_n]
+
+# trst_n
+set_input_delay {*}$test 0.0 [get_ports trst_n]
+
+# trst_n resets the TAP directly, with no synchronizer, because 1149.1 holds
+# TMS high while it rises; half a tck period bounds its spread
+set_max_delay -ignore_clock_latency -from [get_ports trst_n] 20.0
+
+# no removal check on trst_n, the TAP stays in Test-Logic-Reset while TMS is high
+set_false_path -hold -from [get_ports trst_n]

@@ -1,0 +1,12 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+flow_bringup,ceq_carrier,place,-1.628,-3.681,-0.679,,,307334
+carrier_first_rtl,ceq_carrier,place,-0.491,-6.916,-0.630,,,648809
+carrier_setup_repair,ceq_carrier,place,-0.619,-12.186,-0.653,,,580702
+check_floorplan_bad_input,ceq_carrier,place,,,,,,
+top_first_place,lyrebird_ceq,place,-1.224,-29.538,-0.558,,,503589
+top_first_place,lyrebird_ceq,global route,-1.108,-55.648,,7,,503589
+top_setup_repair,lyrebird_ceq,place,-0.047,-0.047,-0.558,,,503677
+top_setup_repair,lyrebird_ceq,global route,-0.650,-8.625,,5,,503677
+place_both_levels,ceq_carrier,place,-0.055,-0.055,-0.627,,,573004
+place_both_levels,lyrebird_ceq,place,-0.127,-0.127,-0.527,,,504322
+place_both_levels,lyrebird_ceq,global route,-0.369,-8.416,,8,,504322
