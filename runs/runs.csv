@@ -10,3 +10,6 @@ top_setup_repair,lyrebird_ceq,global route,-0.650,-8.625,,5,,503677
 place_both_levels,ceq_carrier,place,-0.055,-0.055,-0.627,,,573004
 place_both_levels,lyrebird_ceq,place,-0.127,-0.127,-0.527,,,504322
 place_both_levels,lyrebird_ceq,global route,-0.369,-8.416,,8,,504322
+ci_clean_checkout,ceq_carrier,place,-0.013,-0.013,-0.652,,,576985
+ci_clean_checkout,lyrebird_ceq,place,0.010,0.000,-0.540,,,504334
+ci_clean_checkout,lyrebird_ceq,global route,-0.325,-2.235,,9,,504334
