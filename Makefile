@@ -24,8 +24,8 @@ bench:
 	signoff run signoff/ceq_carrier.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_ceq_carrier
 
 mutants:
-	signoff run signoff/lyrebird_ceq.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_lyrebird_ceq
-	signoff run signoff/ceq_carrier.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_ceq_carrier
+	signoff run signoff/lyrebird_ceq.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_lyrebird_ceq
+	signoff run signoff/ceq_carrier.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_ceq_carrier
 
 # Partition at three lanes (review finding R-07)
 lanes3:

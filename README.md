@@ -28,6 +28,7 @@ Figures are from commit 45a1b93 unless a row says otherwise. The RTL figures com
 | scan hops | at most 150 um | longest between cells 711 um (partition), 1,004 um (top) | missed |
 | MBIST | March C- on 18 macros within 20,000 cycles on routed netlists | 10,280 cycles busy, pass and fail maps checked in the RTL bench | met on RTL only |
 | mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 20 of 20; partition 23 of 30 and 18 of 20 | top met; partition listed |
+| coverage (RTL lines, branches) | 90%, 90% | top 99.3%, 97.7%; partition 99.2%, 96.4% | met |
 | three-lane partition (R-07) | 43 cycles, one pass, bit-exact | 43, 1, bit-exact (`tests/lanes3`) | met |
 
 `LANES` is 4. At three lanes the partition synthesizes to about 16% fewer cells, which is nearer the planned 17,000, but it misses both locked throughput goals (43 cycles per chip and one pass), so the planned cell count is what moves. The plan's cell figures are estimates that this RTL does not reach: the IHP library has no full-adder cell, and each lane's complex 16x8 multiplier takes about 2,300 cells.
@@ -48,7 +49,7 @@ Open:
 - clock trees, routing, GDS and the full `signoff run` at both levels;
 - scan hops, chain 15's TCK-domain segment and the lockup latch at the south-west entry (review case S-05), and the placement of the second input stage along the band (S-06);
 - the project's own sign-off scripts: scan shift and MBIST simulations on the routed netlists, the four-state reset simulation, flat timing, hold-buffer area, skew and the summed IR drop;
-- coverage in CI, and RTL freeze.
+- RTL freeze.
 
 ## Layout of the repository
 
@@ -75,6 +76,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-tests, the testbench and the mutants at both levels, the three-lane test, the partition's flow through global placement with its floorplan check, the top's synthesis and the early sign-off run of both levels. It takes about 8 minutes on 15 cores.
+It runs the model's self-tests, the testbench, coverage and the mutants at both levels, the three-lane test, the partition's flow through global placement with its floorplan check, the top's synthesis and the early sign-off run of both levels. It takes about 8 minutes on 15 cores.
 
 Other targets: `make vectors` rewrites `tests/cases/`, `make bench` runs the testbench alone, `make flow-place` takes both levels through placement and the top's global route, `make check-floorplan` checks both placed levels, and `make flow-pictures` draws the layout pictures. Build output goes to `build/`.
