@@ -4,6 +4,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 include flow/Makefile.inc
+include scripts/own_checks.mk
 
 SIGNOFF_CORES ?= 6
 

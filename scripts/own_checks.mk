@@ -1,0 +1,40 @@
+# The project's own sign-off scripts, each held to signoff/pending by scripts/own_check.sh.
+# The inputs default to today's synthesized netlists and placed databases. make signoff
+# points them at the routed ones, for example OWN_TOP_DB=build/lyrebird_ceq/final/final.odb.
+
+OWN_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/carrier/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+OWN_NETLISTS ?= build/lyrebird_ceq/synth/1_2_yosys.v build/ceq_carrier/synth/1_2_yosys.v
+OWN_CARRIER_DB ?= build/ceq_carrier/4_place.odb
+OWN_TOP_DB ?= build/lyrebird_ceq/4_place.odb
+OWN_CARRIER_CHAINS ?= build/ceq_carrier/reports/scan_chains.txt
+OWN_TOP_CHAINS ?= build/lyrebird_ceq/reports/scan_chains.txt
+OWN_MBIST_INPUTS ?= $(OWN_NETLISTS)
+
+.PHONY: own-checks own-xcheck own-shift own-holdbuf own-chains own-mbist
+
+own-checks: own-xcheck own-shift own-holdbuf own-chains own-mbist
+
+# Reset X-check on the RTL, then on the netlists
+own-xcheck:
+	scripts/own_check.sh xcheck sh -c 'status=0; \
+	    python3 scripts/own_xcheck.py --work build/own/xcheck_rtl $(OWN_RTL) || status=1; \
+	    python3 scripts/own_xcheck.py --work build/own/xcheck_netlist $(OWN_NETLISTS) || status=1; \
+	    exit $$status'
+
+own-shift:
+	scripts/own_check.sh scan_shift python3 scripts/own_shift.py \
+	    $(OWN_CARRIER_DB) $(OWN_CARRIER_CHAINS) $(OWN_TOP_DB) $(OWN_TOP_CHAINS)
+
+own-holdbuf:
+	scripts/own_check.sh hold_buffers openroad -exit -no_init -python scripts/own_holdbuf.py \
+	    $(OWN_CARRIER_DB) $(OWN_TOP_DB)
+
+# Chain count, balance and hops, with the partition's segments inside the top's chains
+own-chains:
+	scripts/own_check.sh scan_hops sh -c 'status=0; \
+	    openroad -exit -no_init -python scripts/own_chains.py $(OWN_CARRIER_DB) || status=1; \
+	    openroad -exit -no_init -python scripts/own_chains.py $(OWN_TOP_DB) $(OWN_CARRIER_DB) || status=1; \
+	    exit $$status'
+
+own-mbist:
+	scripts/own_check.sh mbist python3 scripts/own_mbist.py $(OWN_MBIST_INPUTS)

@@ -1,0 +1,57 @@
+// Scan shift through the 16 chains of a placed or routed netlist
+`timescale 1ns / 1ps
+
+module shift_bench;
+
+    // DUT is ceq_carrier or lyrebird_ceq, given by the run script
+    parameter int CYCLES = 1600;
+
+    logic        clk = 1'b0;
+    logic        rst_n = 1'b1;
+    logic        test_mode = 1'b1;
+    logic        scan_en = 1'b1;
+    logic [15:0] scan_in = 16'd0;
+    wire  [15:0] scan_out;
+
+    always #20 clk = ~clk;
+
+    `DUT dut (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .scan_en   (scan_en),
+        .scan_in   (scan_in),
+        .scan_out  (scan_out)
+    );
+
+    // Pattern source
+    // A plain LCG's low bits repeat after a few hundred cycles, which made a
+    // chain's lag ambiguous, so every chain takes the top bit of its own xorshift step.
+    logic [31:0] state = 32'h1234_5678;
+
+    function automatic logic [31:0] step(logic [31:0] value);
+        value = value ^ (value << 13);
+        value = value ^ (value >> 17);
+        return value ^ (value << 5);
+    endfunction
+
+    int cycle = 0;
+
+    always @(negedge clk) begin
+        for (int chain = 0; chain < 16; chain++) begin
+            state = step(state);
+            scan_in[chain] = state[31];
+        end
+    end
+
+    // Bits in and out at every rising edge, for the run script to align
+    always @(posedge clk) begin
+        $display("SHIFT %0d %b %b", cycle, scan_in, scan_out);
+        cycle = cycle + 1;
+        if (cycle == CYCLES) begin
+            $display("SHIFT DONE");
+            $finish(0);
+        end
+    end
+
+endmodule

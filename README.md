@@ -25,7 +25,7 @@ Figures are from commit 45a1b93 unless a row says otherwise. The RTL figures com
 | static IR drop at 1.25 x peak | 2% per rail (0.5% partition, 1.1% top) | not run | open |
 | hold buffers | under 10% of cell area | not run (no clock tree) | open |
 | scan chains | 16, within 5% of the shortest | 16 segments of 220 or 221 elements per partition, 16 top chains of 336 to 338 elements | balance met at placement; not simulated |
-| scan hops | at most 150 um | longest between cells 711 um (partition), 1,004 um (top) | missed |
+| scan hops | at most 150 um | longest 1,042 um (partition), 2,372 um (top), pins included (`make own-chains`, placed databases) | missed |
 | MBIST | March C- on 18 macros within 20,000 cycles on routed netlists | 10,280 cycles busy, pass and fail maps checked in the RTL bench | met on RTL only |
 | mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 20 of 20; partition 23 of 30 and 18 of 20 | top met; partition listed |
 | coverage (RTL lines, branches) | 90%, 90% | top 99.3%, 97.7%; partition 99.2%, 96.4% | met |
@@ -48,7 +48,7 @@ Open:
 - the partition's mutant score (`signoff/pending`);
 - clock trees, routing, GDS and the full `signoff run` at both levels;
 - scan hops, chain 15's TCK-domain segment and the lockup latch at the south-west entry (review case S-05), and the placement of the second input stage along the band (S-06);
-- the project's own sign-off scripts: scan shift and MBIST simulations on the routed netlists, the four-state reset simulation, flat timing, hold-buffer area, skew and the summed IR drop;
+- the project's own sign-off scripts on routed netlists: scan shift, MBIST, the four-state reset simulation and hold-buffer area run today on the placed databases (`make own-checks`, run record `runs/own_checks.rst`), and flat timing, skew and insertion delay and the summed IR drop are not written yet;
 - RTL freeze.
 
 ## Layout of the repository
