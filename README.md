@@ -24,9 +24,9 @@ Figures are from commit 45a1b93 unless a row says otherwise. The RTL figures com
 | setup and hold, every mode, both corners, routed | no violation | not routed | open |
 | static IR drop at 1.25 x peak | 2% per rail (0.5% partition, 1.1% top) | not run | open |
 | hold buffers | under 10% of cell area | not run (no clock tree) | open |
-| scan chains | 16, within 5% of the shortest | 16 segments of 220 or 221 elements per partition, 16 top chains of 336 to 338 elements | balance met at placement; not simulated |
+| scan chains | 16, within 5% of the shortest | 16 segments of 220 or 221 elements per partition, 16 top chains of 336 to 338 elements | balance met at placement; every chain shifts correctly on the placed netlists (`make own-shift`) |
 | scan hops | at most 150 um | longest 1,042 um (partition), 2,372 um (top), pins included (`make own-chains`, placed databases) | missed |
-| MBIST | March C- on 18 macros within 20,000 cycles on routed netlists | 10,280 cycles busy, pass and fail maps checked in the RTL bench | met on RTL only |
+| MBIST | March C- on 18 macros within 20,000 cycles on routed netlists | done 10,445 cycles after the run bit is set, pass, and a faulty macro 11 reported alone and first, on the RTL, the synthesized and the placed netlists (`make own-mbist`) | met before routing |
 | mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 20 of 20; partition 23 of 30 and 18 of 20 | top met; partition listed |
 | coverage (RTL lines, branches) | 90%, 90% | top 99.3%, 97.7%; partition 99.2%, 96.4% | met |
 | three-lane partition (R-07) | 43 cycles, one pass, bit-exact | 43, 1, bit-exact (`tests/lanes3`) | met |
