@@ -13,3 +13,9 @@ place_both_levels,lyrebird_ceq,global route,-0.369,-8.416,,8,,504322
 ci_clean_checkout,ceq_carrier,place,-0.013,-0.013,-0.652,,,576985
 ci_clean_checkout,lyrebird_ceq,place,0.010,0.000,-0.540,,,504334
 ci_clean_checkout,lyrebird_ceq,global route,-0.325,-2.235,,9,,504334
+carrier_clock_tree,ceq_carrier,clock tree,0.016,0.000,0.030,,,616751
+carrier_global_route,ceq_carrier,global route,,,,563,,616751
+carrier_global_route,ceq_carrier,global route,-0.135,-0.806,0.032,0,,621078
+carrier_routed,ceq_carrier,detailed route,0.261,0.000,-0.050,,0,621334
+carrier_routed,ceq_carrier,hold round,0.151,0.000,0.033,,0,621468
+carrier_routed,ceq_carrier,final,0.212,0.000,0.029,0,0,622063

@@ -45,3 +45,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after global placement"
 
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan segment ends in a lockup latch on the partition's clock"
+
+[[allow]]
+what = "constant_output"
+names = ["chp_rdata[16]", "chp_rdata[17]", "chp_rdata[18]", "chp_rdata[19]"]
+reason = "no carrier register is wider than 16 bits, and read data is 20 bits wide on the register map"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]"]
+reason = "no carrier register is wider than 16 bits, and write data is 20 bits wide on the register map"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "the partition synchronizes the core reset again at its own port"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "in capture test_mode bypasses the reset synchronizer, so the tester drives every reset pin from the port and holds it around the capture edge"

@@ -50,3 +50,33 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export LAYER_ADJUSTMENT = 0.3
 export SETUP_REPAIR = 1
+
+# Clock tree
+# IHP's fanout limit of 8 holds on clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 80
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF = sg13g2_buf_16
+export SRAM_CLOCK_LEAD = 0.5
+export SRAM_CLOCK_BUF = sg13g2_buf_8
+export SRAM_CLOCK_REACH = 400
+export SETUP_MARGIN = 0.05
+export HOLD_MARGIN = 0.03
+
+# Global route
+# Every port net leaves north through the 57 um channel east of tap macro 1,
+# on Metal2 and Metal4 only, so the reductions stay small. With 0.65, 0.5 and
+# 0.15 that channel overflowed.
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_ITERATIONS = 5
+export ANTENNA_MARGIN = 10
+
+# Detailed route
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Fill
+# Decap cells are left out of the fill, because their Metal1 breaks spacing
+# to wires that are already routed.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,67 @@
+# Global route of the partition: guides, repair on routed estimates, antennas
+
+source flow/scripts/common.tcl
+
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Guides
+# Overflow stops the stage, after the congestion report is written.
+global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $reports/6_groute_congestion.rpt
+estimate_parasitics -global_routing
+puts "global route, before repair:"
+report_wns
+report_tns
+report_worst_slack -min
+
+# Repair on global-route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_repair.rpt
+
+# Antennas
+repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+global_connect
+check_antennas -report_file $reports/6_groute_antennas.txt
+
+# Timing on global-route parasitics
+estimate_parasitics -global_routing
+check_constraints $reports/check_setup_groute.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports/6_groute_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/6_groute_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_groute_electrical.txt
+report_design_area
+set dbu [$block getDbUnitsPerMicron]
+set area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+}
+set metrics [open $reports/6_groute.metrics w]
+puts $metrics [format "wns_ns %.3f\ntns_ns %.3f\nhold_ns %.3f\nstd_area_um2 %.0f" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [expr {$area / double($dbu * $dbu)}]]
+close $metrics
+report_wns
+report_tns
+report_worst_slack -min
+
+write_db $::env(OUTPUT)
