@@ -44,3 +44,13 @@ ci-flow: flow-ci early
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+
+# Full sign-off of every level, then our own checks on the final databases.
+# Every step runs, and the target fails if any of them failed.
+signoff: carrier-final top-groute
+	status=0; \
+	signoff run signoff/ceq_carrier.toml -j $(SIGNOFF_CORES) --out build/signoff/ceq_carrier || status=1; \
+	signoff run signoff/lyrebird_ceq.toml -j $(SIGNOFF_CORES) --out build/signoff/lyrebird_ceq || status=1; \
+	$(MAKE) --no-print-directory -k own-checks OWN_CARRIER_DB=build/ceq_carrier/final/final.odb \
+	    OWN_TOP_DB=build/lyrebird_ceq/final/final.odb || status=1; \
+	exit $$status

@@ -380,6 +380,10 @@ Both levels get a buffered tree from their clock pin, built at the clock-tree st
 
 Each SRAM's ``A_CLK`` and ``A_BIST_CLK`` hang on an early branch, 0.5 ns ahead of the flops' mean arrival at the slow corner, which gives the 512x64 read path its margin and removes most of the SRAM input hold repair (plan, section "Hold budget"). The top's tree counts each partition clock pin as a sink with the partition's own insertion delay from its timing view, so that the partitions' port registers and the top's flops meet within the skew target. The port budgets above hold at any common latency, because they are counted from the mean clock arrival.
 
+As built in the partition (run record "Clock tree of the partition"), the tree has 685 buffers, 11 to 12 deep on the free-running part, and a mean insertion of 2.15 ns at the slow corner. The SRAM clock pins are taken off ``clk`` before the tree is built, so that the builder balances only flops, latches and clock gates. Each SRAM then gets a ``sg13g2_buf_8`` fed from the ungated tree net whose measured arrival puts its pins 0.5 ns ahead of the flops' mean, and they land 0.48 to 0.54 ns ahead. Hold buffers take 0.6% of the cell area.
+
+Global routing uses layer reductions of 0.2 on Metal2 and Metal3 and 0.1 above. The heavier reductions of 0.65, 0.5 and 0.15 overflowed by 563 in the 57 um pin channel east of tap macro 1. The repair round on extracted parasitics puts a ``sg13g2_buf_4`` 20 um off the pin edge of each SRAM output whose farthest register lies more than 200 um away (41 pins), because placement pulls those registers towards the lanes and the SRAM outputs may drive only 64 fF.
+
 ``tck`` has a small tree of its own in the spine. Its last ``tdo`` flop sits beside the pin, on a short branch, because the pin leaves 1.75 ns after the falling edge.
 
 Scan placement
@@ -419,9 +423,21 @@ Each stage reads the previous stage's database and writes its own under ``build/
    * - views
      - ``carrier-views``
      - the partition's abstract LEF, and a Liberty view per corner, each in a session of its own
+   * - clock tree
+     - ``carrier-cts``
+     - register tree, SRAM early branch, SDC read again with the tree built, setup and hold repair at both corners
    * - global route
-     - ``top-groute``
-     - the top's congestion and its timing on global-route parasitics
+     - ``carrier-groute``, ``top-groute``
+     - congestion, antenna repair, and timing on global-route parasitics
+   * - detailed route
+     - ``carrier-route``
+     - detailed routing to no marker, antenna diodes and an incremental route
+   * - repair on extraction
+     - ``carrier-hold``
+     - buffers on far SRAM outputs, slew, capacitance and hold repair on extracted parasitics, touched nets routed again
+   * - fill and GDS
+     - ``carrier-fill``, ``carrier-final``
+     - fill cells (``sg13g2_fill_1`` to ``_8``, no decap), the final database, SPEF and the GDS merged with the kit's SRAM layouts
 
 The thread count is pinned at 8, because placement and repair results depend on it. The kit's SRAM Liberty gives ``A_DOUT`` a ``max_capacitance`` of 6.4e-14 in a library whose unit is the picofarad, which stops the resizer. The flow therefore reads run-time copies under ``build/views/`` that read it as the 64 fF that was meant. Sign-off reads the kit's own views.
 

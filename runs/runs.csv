@@ -19,3 +19,4 @@ carrier_global_route,ceq_carrier,global route,-0.135,-0.806,0.032,0,,621078
 carrier_routed,ceq_carrier,detailed route,0.261,0.000,-0.050,,0,621334
 carrier_routed,ceq_carrier,hold round,0.151,0.000,0.033,,0,621468
 carrier_routed,ceq_carrier,final,0.212,0.000,0.029,0,0,622063
+carrier_signoff,ceq_carrier,signoff,0.124,0.000,0.018,0,0,622060

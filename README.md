@@ -4,11 +4,11 @@ Lyrebird-CEQ is the four-carrier chip equalizer of an EV-DO Rev B forward link, 
 
 ![Placed top level: four partitions round the band and spine](runs/lyrebird_ceq_placed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed on the designed floorplan, the testbench passes on the RTL, and routing, the full sign-off run and RTL freeze are still to come.
+The design is **not signed off**. Both levels are synthesized and placed on the designed floorplan and the testbench passes on the RTL. The partition is routed to GDS, and its full `signoff run` at commit a151cb7 passes every check, DRC and LVS included, but three: `electrical` (18 scan ports without a port buffer) and `mutants` (23 of 30), both listed in `signoff/pending`, and `record` (no recorded figures yet). The top is placed and globally routed but not yet routed, and RTL is not frozen.
 
 ## Targets and measured results
 
-Figures are from commit 45a1b93 unless a row says otherwise. The RTL figures come from `signoff run --only lock,design,bench,mutants` at both levels, and the placement figures from `.ci/run` followed by `make top-groute check-floorplan` in a clean checkout of that commit (run record `runs/ci_clean_checkout.rst`).
+Figures are from commit 45a1b93 unless a row says otherwise; the partition's routed figures are from commit a151cb7 (run records `runs/carrier_routed.rst` and `runs/carrier_signoff.rst`). The RTL figures come from `signoff run --only lock,design,bench,mutants` at both levels, and the placement figures from `.ci/run` followed by `make top-groute check-floorplan` in a clean checkout of that commit (run record `runs/ci_clean_checkout.rst`).
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -21,9 +21,10 @@ Figures are from commit 45a1b93 unless a row says otherwise. The RTL figures com
 | top outline | about 1.6:1 | 3,424.80 x 2,557.80 um, 1.34:1 | missed, follows the partition's height |
 | setup at placement, slow corner, 5% OCV | WNS no worse than -0.42 ns | partition -0.013 ns, top +0.010 ns (-0.325 ns at global route) | met |
 | top global-route overflow | 0 | 9 | open |
-| setup and hold, every mode, both corners, routed | no violation | not routed | open |
-| static IR drop at 1.25 x peak | 2% per rail (0.5% partition, 1.1% top) | not run | open |
-| hold buffers | under 10% of cell area | not run (no clock tree) | open |
+| setup and hold, every mode, both corners, routed | no violation | partition: `slack` passes 78 of 78 items (4 modes, slow and fast, extracted, 5% OCV), flow figures WNS +0.212 ns, hold +0.029 ns; top not routed | partition met; top open |
+| partition layout checks | sign-off | DRC, LVS, placement, routing, antenna, grid, macros, equivalence, RTL match, crossings, structure, clocks, power (35.8 mW) and gate-level runs pass; `electrical` fails on 18 scan ports | partition open on `electrical` |
+| static IR drop at 1.25 x peak | 2% per rail (0.5% partition, 1.1% top) | partition 0.11% on VDD (sign-off `ir`, workload activity, fed over its TopMetal1 pins); top not run; the summed figure at 1.25 x peak not computed | partition met; top open |
+| hold buffers | under 10% of cell area | partition 0.6% (3,952 of 622,063 um², clock-tree and extraction rounds); top not run | partition met |
 | scan chains | 16, within 5% of the shortest | 16 segments of 220 or 221 elements per partition, 16 top chains of 336 to 338 elements | balance met at placement; every chain shifts correctly on the placed netlists (`make own-shift`) |
 | scan hops | at most 150 um | longest 1,042 um (partition), 2,372 um (top), pins included (`make own-chains`, placed databases) | missed |
 | MBIST | March C- on 18 macros within 20,000 cycles on routed netlists | done 10,445 cycles after the run bit is set, pass, and a faulty macro 11 reported alone and first, on the RTL, the synthesized and the placed netlists (`make own-mbist`) | met before routing |
@@ -46,7 +47,7 @@ Closed at commit 45a1b93:
 Open:
 
 - the partition's mutant score (`signoff/pending`);
-- clock trees, routing, GDS and the full `signoff run` at both levels;
+- the partition's `electrical` item, and the top's clock tree, routing, GDS and full `signoff run` (`make signoff` fails there today, since the top has no routed database);
 - scan hops, chain 15's TCK-domain segment and the lockup latch at the south-west entry (review case S-05), and the placement of the second input stage along the band (S-06);
 - the project's own sign-off scripts on routed netlists: scan shift, MBIST, the four-state reset simulation and hold-buffer area run today on the placed databases (`make own-checks`, run record `runs/own_checks.rst`), and flat timing, skew and insertion delay and the summed IR drop are not written yet;
 - RTL freeze.
@@ -78,4 +79,4 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's self-tests, the testbench, coverage and the mutants at both levels, the three-lane test, the partition's flow through global placement with its floorplan check, the top's synthesis and the early sign-off run of both levels. It takes about 8 minutes on 15 cores.
 
-Other targets: `make vectors` rewrites `tests/cases/`, `make bench` runs the testbench alone, `make flow-place` takes both levels through placement and the top's global route, `make check-floorplan` checks both placed levels, and `make flow-pictures` draws the layout pictures. Build output goes to `build/`.
+Other targets: `make signoff` builds both levels as far as the flow goes, runs the full sign-off of each and the own checks; `make vectors` rewrites `tests/cases/`, `make bench` runs the testbench alone, `make flow-place` takes both levels through placement and the top's global route, `make check-floorplan` checks both placed levels, and `make flow-pictures` draws the layout pictures. Build output goes to `build/`.
