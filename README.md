@@ -4,7 +4,7 @@ Lyrebird-CEQ is the four-carrier chip equalizer of an EV-DO Rev B forward link, 
 
 ![Placed top level: four partitions round the band and spine](runs/lyrebird_ceq_placed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed on the designed floorplan and the testbench passes on the RTL. The partition is routed to GDS, and its full `signoff run` at commit a151cb7 passes every check, DRC and LVS included, but three: `electrical` (18 scan ports without a port buffer) and `mutants` (23 of 30), both listed in `signoff/pending`, and `record` (no recorded figures yet). The top is placed and globally routed but not yet routed, and RTL is not frozen.
+The design is **not signed off**. Both levels are synthesized and placed on the designed floorplan and the testbench passes on the RTL. The partition is routed to GDS, and its full `signoff run` at commit a151cb7 ends SIGNOFF OPEN: every check passes, DRC and LVS included, except `electrical` (18 scan ports without a port buffer) and `mutants` (23 of 30), both listed in `signoff/pending`. Its figures are recorded in `runs/signoff.csv`. The top is placed and globally routed but not yet routed, and RTL is not frozen.
 
 ## Targets and measured results
 
