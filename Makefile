@@ -33,7 +33,7 @@ lanes3:
 	scripts/own_check.sh lanes3 bash tests/lanes3/run.sh
 
 # Constraints and taps before routing, at both levels
-early: $(CARRIER)/4_place.odb $(TOP)/synth/1_2_yosys.v
+early: $(CARRIER)/4_place.odb $(TOP)/synth/1_2_yosys.v $(CARRIER_VIEWS)
 	signoff run signoff/ceq_carrier.toml --early $(CARRIER)/4_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early_ceq_carrier
 	signoff run signoff/lyrebird_ceq.toml --early $(TOP)/synth/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/early_lyrebird_ceq
 
@@ -42,12 +42,13 @@ ci-function: model-test mutants lanes3
 
 ci-flow: flow-ci early
 
+# The top's early checks read views of the placed partition, since CI does not route it
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow CARRIER_VIEW_SOURCE=$(CARRIER)/4_place.odb
 
 # Full sign-off of every level, then our own checks on the final databases.
 # Every step runs, and the target fails if any of them failed.
-signoff: carrier-final top-groute
+signoff: carrier-final top-final handoff
 	status=0; \
 	signoff run signoff/ceq_carrier.toml -j $(SIGNOFF_CORES) --out build/signoff/ceq_carrier || status=1; \
 	signoff run signoff/lyrebird_ceq.toml -j $(SIGNOFF_CORES) --out build/signoff/lyrebird_ceq || status=1; \

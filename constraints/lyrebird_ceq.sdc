@@ -88,7 +88,15 @@ if {$mode ne "shift"} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing view is written without the clock ports' drivers, because
+# write_timing_model would add that cell's delay to every arc.
+if {[info exists ::env(TIMING_VIEW)]} {
+    set driven [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+    set driven [lsearch -all -inline -not -exact $driven [get_ports tck]]
+} else {
+    set driven [all_inputs]
+}
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $driven
 set_load 0.020 [all_outputs]
 
 # Port budgets

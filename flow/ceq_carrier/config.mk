@@ -58,6 +58,8 @@ export CTS_CLUSTER_DIAMETER = 80
 export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF = sg13g2_buf_16
+# Leaves drive at most 8 sinks within 80 um, which a buf_4 does at a third of a buf_16's area
+export CTS_SINK_BUF = sg13g2_buf_4
 export SRAM_CLOCK_LEAD = 0.5
 export SRAM_CLOCK_BUF = sg13g2_buf_8
 export SRAM_CLOCK_REACH = 400

@@ -3,32 +3,35 @@
 export DESIGN_NAME = lyrebird_ceq
 export PLATFORM = ihp-sg13g2
 export MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
+PARTITION_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 export PARTITION = ceq_carrier
 PARTITION_VIEWS = $(PROJECT_ROOT)/build/ceq_carrier/views
 
 # Synthesis
-# The partition comes in as a cell of its own Liberty view, so its RTL is not read.
+# The partition is read as a black box from its RTL, so that the top's netlist
+# doesn't wait for the partition's layout.
 TOP_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SYNTH_BLACKBOXES = $(PARTITION)
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/lyrebird_ceq/synth_blackbox.tcl
 export VERILOG_FILES = $(TOP_RTL) \
-    $(PROJECT_ROOT)/rtl/common/ceq_clock_gate.sv \
-    $(PROJECT_ROOT)/rtl/common/ceq_reset_sync.sv \
-    $(PROJECT_ROOT)/rtl/common/ceq_sync.sv \
-    $(PROJECT_ROOT)/rtl/common/ceq_sram_256x64.sv
+    $(sort $(wildcard $(PROJECT_ROOT)/rtl/carrier/*.sv)) \
+    $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/lyrebird_ceq.sdc
 export SYNTH_HDL_FRONTEND = slang
 # The SDC sets its period by mode, which the platform's scan of the file can't read
 export ABC_CLOCK_PERIOD_IN_PS = 8477
 export ABC_AREA = 1
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PROJECT_ROOT)/build/views/$(macro)_typ_1p20V_25C.lib) \
-    $(PARTITION_VIEWS)/ceq_carrier_typ.lib
+# The partition's memories are known to synthesis only by name
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS) $(PARTITION_MACROS),$(PROJECT_ROOT)/build/views/$(macro)_typ_1p20V_25C.lib)
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(MACROS),$(PROJECT_ROOT)/build/views/$(macro)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach macro,$(MACROS),$(PROJECT_ROOT)/build/views/$(macro)_fast_1p32V_m55C.lib)
 
-# Partition views, from its own placed database
+# Partition views, from its routed database
 export BLOCK_LEFS = $(PARTITION_VIEWS)/ceq_carrier.lef
 export BLOCK_SLOW_LIBS = $(PARTITION_VIEWS)/ceq_carrier_slow.lib
+export BLOCK_TYP_LIBS = $(PARTITION_VIEWS)/ceq_carrier_typ.lib
 export BLOCK_FAST_LIBS = $(PARTITION_VIEWS)/ceq_carrier_fast.lib
 
 # Floorplan
@@ -40,6 +43,7 @@ export NORTH_GAP = 24.96
 export MACRO_GAP = 20.16
 export MACRO_HALO = 4.8
 export RETIMER_CLEARANCE = 5.04
+export SPINE_DENSITY = 0.6
 
 # Power grid
 export RAIL_WIDTH = 0.44
@@ -60,3 +64,33 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export LAYER_ADJUSTMENT = 0.3
 export SETUP_REPAIR = 1
+
+# Clock tree
+# IHP's fanout limit of 8 holds on clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 80
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF = sg13g2_buf_16
+# Leaves drive at most 8 sinks within 80 um, which a buf_4 does at a third of a buf_16's area
+export CTS_SINK_BUF = sg13g2_buf_4
+export SRAM_CLOCK_LEAD = 0.5
+export SRAM_CLOCK_BUF = sg13g2_buf_8
+export SRAM_CLOCK_REACH = 400
+export SETUP_MARGIN = 0.05
+export HOLD_MARGIN = 0.03
+
+# Global route
+# The only crowding is where the four partitions' ports meet at the centre,
+# and the die is otherwise a fifth full, so the reductions are small.
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.15 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_ITERATIONS = 5
+export ANTENNA_MARGIN = 10
+
+# Detailed route
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Fill
+# No decap cells, because their Metal1 breaks spacing to routed wires
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,4 +1,7 @@
 # Clock tree: the register tree, an early branch for the SRAMs, then setup and hold repair at both corners
+#
+# A partition's clock pin stays on the register tree, which balances it
+# with the insertion delay that the partition's view gives.
 
 source flow/scripts/common.tcl
 
@@ -16,7 +19,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # A_BIST_CLK come off the tree here and go on an early branch once it is built.
 set memories {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] ni $::env(MACROS)} continue
     set clock_pins {}
     foreach name {A_CLK A_BIST_CLK} {
         set pin [$inst findITerm $name]
@@ -37,6 +40,7 @@ clock_tree_synthesis -sink_clustering_enable \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+    -sink_clustering_buffer $::env(CTS_SINK_BUF) \
     -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -14,6 +14,44 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Partition antennas
+# A partition's abstract has no antenna values, so check_antennas can't see
+# a long top wire on a partition input or on a gate that a partition drives.
+# Each such pin gets a diode beside it.
+if {[info exists ::env(PARTITION)]} {
+    set diode [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(PARTITION)} continue
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$pin isInputSignal]} {
+                set targets [list $pin]
+            } else {
+                set targets {}
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                        lappend targets $load
+                    }
+                }
+            }
+            foreach target $targets {
+                lassign [$target getAvgXY] -> x y
+                set cell [odb::dbInst_create $block $diode partition_antenna_$count]
+                $cell setLocation [expr {int($x)}] [expr {int($y)}]
+                $cell setPlacementStatus PLACED
+                [$cell findITerm A] connect $net
+                incr count
+            }
+        }
+    }
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    puts "partition antennas: $count diodes"
+}
+
 # Guides
 # Overflow stops the stage, after the congestion report is written.
 global_route -congestion_iterations 100 -verbose \

@@ -20,6 +20,13 @@ buffer_ports
 # Global placement
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
+# Partial blockages serve global placement only
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] < 100.0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Scan chains
 # The partition's segments start and end at its port corner, the south-east
 # corner of the die.

@@ -135,6 +135,16 @@ if {$west_free > 0} {
     }
 }
 
+# Spine density
+# The despreader's rings sit next to the south partitions' ports at the head
+# of the spine, and placement would fill the spine with them, leaving no room
+# for its clock buffers, hold buffers and diodes. A partial blockage holds
+# the spine to SPINE_DENSITY in global placement, which then removes it.
+set spine_west [expr {$centre - $spine / 2}]
+set partial [odb::dbBlockage_create $block [expr {round($spine_west * $dbu)}] [expr {round($margin * $dbu)}] \
+    [expr {round(($spine_west + $spine) * $dbu)}] [expr {round($band_bottom * $dbu)}]]
+$partial setMaxDensity [expr {100.0 * $::env(SPINE_DENSITY)}]
+
 # Pins
 # Samples, packets, clock and reset enter on the west edge of the band and
 # symbols leave on its east edge, on Metal3 and Metal5. The TAP and scan pins
