@@ -389,13 +389,13 @@ Global routing uses layer reductions of 0.2 on Metal2 and Metal3 and 0.1 above. 
 Scan placement
 --------------
 
-The flops are swapped for scan flops at the floorplan stage, before the power grid, and every scan enable joins ``scan_en``. Chains are stitched by placement after global placement, before repair.
+The flops are swapped for scan flops at the floorplan stage, before the power grid, and every scan enable joins ``scan_en``. Every scan port gets a buffer beside its pin before global placement, so that the chains, which are stitched after global placement, still meet a port buffer at each end. Chains are stitched by placement after global placement, before repair, and a last pass after legalization mends any hop that legalization stretched past 140 um.
 
-In the partition the flops are cut into 16 segments by angle, seen from the port corner, so that each segment is a wedge of equal count (within one flop). A segment runs out through one half of its wedge, nearest flop first, and back through the other half, and ends in a lockup latch (``sg13g2_dllrq_1``, reset tied high) on ``clk``. So every segment starts and ends beside the scan pins. With the RTL of the latest runs a segment holds 219 or 220 flops and its latch.
+Hops are planned at 125 um at most. Where no flop lies within that reach, the chain gets stepping latches (``sg13g2_dllrq_1`` on ``clk``, named ``scan_lockup_*`` like the lockup latches), evenly spaced along the hop. A latch is open while its clock is low, so a bit passes any number of them in the same low phase and they add no shift cycle. Up to four latches within 20 um share one tie cell for their resets.
 
-At the top, chain k runs from ``scan_in[k]`` up the spine through a share of the spine's flops, through segment k of the south-west, north-west, north-east and south-east partitions, out and back through a wedge of the band's flops seen from the centre of the band, and down the spine to a rising-edge flop beside ``scan_out[k]``. Each crossing of the band between the south and north rows holds the top flop nearest a third of the way and a new lockup latch at two thirds. The spine's flops are dealt out in turn to the 32 climbs and descents, and the band's flops in equal wedges, so the chains' top parts differ by at most two elements. Flops on ``tck``, and flops that take a falling edge (the TAP's falling-edge registers), are not put on the chains yet: their scan enable and scan input are tied low.
+In the partition, the 16 flops nearest ``scan_in`` start the segments. The other flops are cut into 16 wedges of equal count, seen from a point just above the tap macros at the port corner, and each wedge is ordered by a nearest-neighbour walk improved by 2-opt moves within a window. A segment ends in a lockup latch on ``clk``, and the latch drives ``scan_out`` through its buffer. With the RTL of the latest runs a segment holds 219 or 220 flops, and the partition about 90 stepping latches, mostly round a region at its centre that placement leaves without flops.
 
-Two parts of the plan are not met yet. The chains are ordered by position but not held to 150 um hops (the floorplan check prints the longest hop between cells), and the TCK-domain data registers are not on chain 15 between two lockup latches. A flop is placed in the spine only where its logic pulls it, so a spine with too few flops for 150 um hops will need scan-only flops there.
+At the top, chain k runs from ``scan_in[k]`` up the spine through a share of the spine's flops and ends that climb in a top lockup latch beside the south-west partition's scan inputs (review case S-05). It then passes segment k of the south-west, north-west, north-east and south-east partitions. Each band crossing between the rows holds a top flop at about a third and a lockup latch at about two thirds. The chain then runs out and back through a lane of the band's flops on its side of the centre, and down the spine to ``scan_tail_k``, a rising-edge scan-only flop beside ``scan_out[k]`` with its data, scan enable and reset tied high (review case R-06). The flops nearest the scan pins are the TAP's, which are not scanned, so the tail flops are added for the chains. The lanes are sized so that whole chains differ by less than 1%. Chain 15 also takes the 61 rising-edge TCK-domain data registers in two groups, each entered through a lockup latch on ``clk`` and left through one on ``tck``. The TAP controller's state, its instruction register, the run bit and ``tdo`` stay off the chains with their scan inputs and enables tied low. The spine holds about 190 ``clk`` flops for 32 climbs and descents, so most of its hops are bridged by stepping latches.
 
 Flow
 ----
@@ -410,35 +410,38 @@ Each stage reads the previous stage's database and writes its own under ``build/
      - what it does
    * - synthesis
      - ``carrier-synth``, ``top-synth``
-     - ORFS Yosys with ``ABC_AREA = 1``; the top reads the partition as a cell of its Liberty view
+     - ORFS Yosys with ``ABC_AREA = 1``; the top reads the partition's RTL as a black box, so that its netlist does not wait for the partition's layout
    * - floorplan
      - ``carrier-floorplan``, ``top-floorplan``
-     - ties split, ABC buffers removed, scan flops swapped, outline, macros, keep-outs, pins
+     - ties split, ABC buffers removed, scan flops swapped, outline, macros, keep-outs, pins, and at the top a partial blockage that holds the spine to 60% in global placement
    * - power grid
      - ``carrier-pdn``, ``top-pdn``
      - the grids above, and the top's taps
    * - placement
      - ``carrier-place``, ``top-place``
-     - port buffers, timing- and routability-driven global placement, scan segments, repair, legalization, timing at the slow corner
-   * - views
-     - ``carrier-views``
-     - the partition's abstract LEF, and a Liberty view per corner, each in a session of its own
+     - port buffers and scan port cells, timing- and routability-driven global placement, scan chains, repair, legalization, hop repair, timing at the slow corner
    * - clock tree
-     - ``carrier-cts``
-     - register tree, SRAM early branch, SDC read again with the tree built, setup and hold repair at both corners
+     - ``carrier-cts``, ``top-cts``
+     - register tree with ``sg13g2_buf_4`` leaves, SRAM early branch, SDC read again with the tree built, setup and hold repair at both corners; at the top the partitions' clock pins are balanced with their views' insertion delay
    * - global route
      - ``carrier-groute``, ``top-groute``
-     - congestion, antenna repair, and timing on global-route parasitics
+     - at the top a diode beside every partition pin and every gate a partition drives, then congestion, repair on global-route parasitics and antenna repair
    * - detailed route
-     - ``carrier-route``
+     - ``carrier-route``, ``top-route``
      - detailed routing to no marker, antenna diodes and an incremental route
    * - repair on extraction
-     - ``carrier-hold``
+     - ``carrier-hold``, ``top-hold``
      - buffers on far SRAM outputs, slew, capacitance and hold repair on extracted parasitics, touched nets routed again
    * - fill and GDS
-     - ``carrier-fill``, ``carrier-final``
-     - fill cells (``sg13g2_fill_1`` to ``_8``, no decap), the final database, SPEF and the GDS merged with the kit's SRAM layouts
+     - ``carrier-fill``, ``carrier-final``, ``top-fill``, ``top-final``
+     - fill cells (``sg13g2_fill_1`` to ``_8``, no decap), the final database, SPEF and the GDS merged with the kit's layouts and, at the top, the partition's GDS with its own vias renamed
+   * - views
+     - ``carrier-views``
+     - the routed partition's abstract LEF, and a Liberty view per corner with its SPEF and the built tree, each in a session of its own
+   * - hand-off
+     - ``handoff``
+     - GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of every mode of each level in ``build/handoff/LEVEL``
 
 The thread count is pinned at 8, because placement and repair results depend on it. The kit's SRAM Liberty gives ``A_DOUT`` a ``max_capacitance`` of 6.4e-14 in a library whose unit is the picofarad, which stops the resizer. The flow therefore reads run-time copies under ``build/views/`` that read it as the 64 fF that was meant. Sign-off reads the kit's own views.
 
-The stages stop on a constraint that matches nothing (any STA warning while the SDC is read), on anything that ``check_setup`` reports (unconstrained endpoints, missing port delays, clock faults), on a macro that is not fixed, lies outside the die, is off the manufacturing grid or overlaps another, and on a supply pin that is on no net or a grid that does not reach its cells. ``flow-ci`` runs the partition through placement and then the floorplan check, ``carrier-early`` runs sign-off's early checks on the placed partition, ``check-floorplan`` checks both placed levels, and ``flow-pictures`` draws the pictures in ``runs/``.
+The stages stop on a constraint that matches nothing (any STA warning while the SDC is read), on anything that ``check_setup`` reports (unconstrained endpoints, missing port delays, clock faults), on a macro that is not fixed, lies outside the die, is off the manufacturing grid or overlaps another, and on a supply pin that is on no net or a grid that does not reach its cells. ``flow-ci`` runs the partition through placement and then the floorplan check, ``carrier-early`` runs sign-off's early checks on the placed partition (CI's early checks of the top read views of the placed partition), ``check-floorplan`` checks both placed levels, and ``flow-pictures`` draws the pictures in ``runs/``.

@@ -184,13 +184,14 @@ def check_chains(block, expected_ends):
             fail(f"chain from scan_in[{index}] ends at {outputs or 'no port'}")
         if elements and not elements[-1].getMaster().getName().startswith(expected_ends):
             fail(f"chain {index} ends on {elements[-1].getMaster().getName()}")
-        lengths.append(len(elements))
+        # Lockup and stepping latches add no shift cycle, so balance counts flops
+        lengths.append(sum(1 for e in elements if not e.getMaster().getName().startswith("sg13g2_dllrq")))
     if open_inputs:
         fail(f"{open_inputs} scan flops on no chain")
     if lengths and min(lengths) and max(lengths) / min(lengths) > CHAIN_SPREAD:
         fail(f"chain lengths {min(lengths)} to {max(lengths)}, more than 5% apart")
     if lengths:
-        notes.append(f"chains: {len(lengths)}, {min(lengths)} to {max(lengths)} elements at this level, "
+        notes.append(f"chains: {len(lengths)}, {min(lengths)} to {max(lengths)} flops and partitions at this level, "
                      f"longest hop between cells {longest[0]:.0f} um ({longest[1]})")
     return partitions
 

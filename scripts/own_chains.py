@@ -1,4 +1,4 @@
-"""Scan chain count, balance and longest hop of a placed or routed database.
+"""Scan chain count, balance, ends, port buffers and longest hop of a placed or routed database.
 
 Run inside OpenROAD's Python:  openroad -exit -no_init -python scripts/own_chains.py ODB [PARTITION_ODB]
 """
@@ -67,7 +67,7 @@ def trace(block):
         index = int(match[1])
         flops, segments, hops = 0, [], []
         net, origin, previous = bterm.getNet(), centre(block, bterm), bterm.getName()
-        end = None
+        end, last_flop, last_kind = None, None, None
         while end is None:
             if net is None:
                 sys.exit(f"chains: chain {index} stops open after {previous}")
@@ -82,20 +82,37 @@ def trace(block):
             if kind == "partition":
                 inst, pin_name = element
                 segments.append(inst.getName())
+                last_kind = "partition"
                 hops.append((length, previous, f"{inst.getName()}/{pin_name}"))
                 output = inst.findITerm(pin_name.replace("scan_in", "scan_out"))
                 previous = f"{inst.getName()}/{output.getMTerm().getName()}"
             else:
-                if not element.getMaster().getName().startswith("sg13g2_dllrq"):
+                if element.getMaster().getName().startswith("sg13g2_dllrq"):
+                    last_kind = "latch"
+                else:
                     flops += 1
+                    last_flop, last_kind = element.getName(), "flop"
                 hops.append((length, previous, element.getName()))
                 output = element.findITerm("Q")
                 previous = element.getName()
             net, origin = output.getNet(), centre(block, output)
             if flops > limit:
                 sys.exit(f"chains: chain {index} loops")
-        chains[index] = {"flops": flops, "segments": segments, "hops": hops, "end": end}
+        chains[index] = {"flops": flops, "segments": segments, "hops": hops, "end": end,
+                         "last_flop": last_flop, "last_kind": last_kind}
     return chains
+
+
+def unbuffered_ports(block):
+    """Scan ports whose net reaches a cell other than a buffer (or an antenna diode)."""
+    found = []
+    for bterm in block.getBTerms():
+        if not re.fullmatch(r"scan_(in|out)\[\d+\]", bterm.getName()) or bterm.getNet() is None:
+            continue
+        for pin in bterm.getNet().getITerms():
+            if not pin.getInst().getMaster().getName().startswith(("sg13g2_buf", "sg13g2_antenna")):
+                found.append(f"{bterm.getName()} meets {pin.getInst().getName()}")
+    return found
 
 
 def main():
@@ -112,8 +129,13 @@ def main():
     for index, chain in sorted(chains.items()):
         if chain["end"] != f"scan_out[{index}]":
             failures.append(f"chain {index} ends at {chain['end']}")
+        if chain["last_flop"] and "first_stage" in chain["last_flop"]:
+            failures.append(f"chain {index} ends on a synchronizer's first stage, {chain['last_flop']}")
+        if chain["segments"] and chain["last_kind"] != "flop":
+            failures.append(f"chain {index} ends on a {chain['last_kind']}, not on a top flop")
         if chain["segments"] and not segments:
             failures.append(f"chain {index} passes {len(chain['segments'])} partitions, and no partition database was given")
+    failures.extend(f"{port} with no buffer between" for port in unbuffered_ports(block))
 
     # Balance, over whole chains with the partition segments they pass
     lengths = {}

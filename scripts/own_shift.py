@@ -124,7 +124,8 @@ def main():
                            ("lyrebird_ceq", [netlists["lyrebird_ceq"], netlists["ceq_carrier"]])):
         cycles = max(expected[level].values()) + 2 * PATTERN
         image = work / f"{level}.vvp"
-        run(["iverilog", "-g2012", "-DFUNCTIONAL", f"-DDUT={level}", "-s", "shift_bench",
+        run(["iverilog", "-g2012", "-DFUNCTIONAL", f"-DDUT={level}",
+             *(["-DTOP_LEVEL"] if level == "lyrebird_ceq" else []), "-s", "shift_bench",
              f"-Pshift_bench.CYCLES={cycles}", "-o", str(image),
              str(BENCH), *map(str, sources), str(models), str(cells / "sg13g2_udp.v"), *map(str, macros)],
             work / f"{level}_compile.log", args.timeout)

@@ -16,6 +16,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 
 # Port buffers
 buffer_ports
+scan_port_cells $block [expr {$::env(DESIGN_NAME) ne "ceq_carrier"}]
 
 # Global placement
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
@@ -45,6 +46,8 @@ repair_design
 if {$::env(SETUP_REPAIR)} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
 }
+detailed_placement
+repair_scan_hops $block $reports/scan_chains.txt
 detailed_placement
 global_connect
 check_placement -verbose

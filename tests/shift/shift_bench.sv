@@ -15,7 +15,17 @@ module shift_bench;
 
     always #20 clk = ~clk;
 
+    // At the top, tck runs in phase with clk as in shift mode, and the TAP
+    // stays in Test-Logic-Reset, so chain 15's TCK registers shift too
+`ifdef TOP_LEVEL
+    lyrebird_ceq dut (
+        .tck       (clk),
+        .trst_n    (1'b1),
+        .tms       (1'b1),
+        .tdi       (1'b0),
+`else
     `DUT dut (
+`endif
         .clk       (clk),
         .rst_n     (rst_n),
         .test_mode (test_mode),
