@@ -1,6 +1,7 @@
 # The project's own sign-off scripts, each held to signoff/pending by scripts/own_check.sh.
-# The inputs default to today's synthesized netlists and placed databases. make signoff
-# points them at the routed ones, for example OWN_TOP_DB=build/lyrebird_ceq/final/final.odb.
+# The first five default to today's synthesized netlists and placed databases, and make
+# signoff points them at the routed ones, for example OWN_TOP_DB=build/lyrebird_ceq/final/final.odb.
+# Flat timing, clocks and the summed IR drop read the final databases and sign-off's reports.
 
 OWN_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/carrier/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 OWN_NETLISTS ?= build/lyrebird_ceq/synth/1_2_yosys.v build/ceq_carrier/synth/1_2_yosys.v
@@ -9,10 +10,17 @@ OWN_TOP_DB ?= build/lyrebird_ceq/4_place.odb
 OWN_CARRIER_CHAINS ?= build/ceq_carrier/reports/scan_chains.txt
 OWN_TOP_CHAINS ?= build/lyrebird_ceq/reports/scan_chains.txt
 OWN_MBIST_INPUTS ?= $(OWN_NETLISTS)
+OWN_TOP_FINAL ?= build/lyrebird_ceq/final/final.odb
+OWN_TOP_SPEF ?= build/lyrebird_ceq/final/final.spef
+OWN_CARRIER_FINAL ?= build/ceq_carrier/final/final.odb
+OWN_CARRIER_SPEF ?= build/ceq_carrier/final/final.spef
+OWN_TOP_SIGNOFF ?= build/signoff/lyrebird_ceq
+OWN_CARRIER_SIGNOFF ?= build/signoff/ceq_carrier
+OWN_JOBS ?= 3
 
-.PHONY: own-checks own-xcheck own-shift own-holdbuf own-chains own-mbist
+.PHONY: own-checks own-xcheck own-shift own-holdbuf own-chains own-mbist own-flat-timing own-clock own-ir
 
-own-checks: own-xcheck own-shift own-holdbuf own-chains own-mbist
+own-checks: own-xcheck own-shift own-holdbuf own-chains own-mbist own-flat-timing own-clock own-ir
 
 # Reset X-check on the RTL, then on the netlists
 own-xcheck:
@@ -38,3 +46,18 @@ own-chains:
 
 own-mbist:
 	scripts/own_check.sh mbist python3 scripts/own_mbist.py $(OWN_MBIST_INPUTS)
+
+# Every mode at both corners, the top linked flat with its four partitions
+own-flat-timing:
+	scripts/own_check.sh flat_timing python3 scripts/own_flat_timing.py --jobs $(OWN_JOBS) \
+	    $(OWN_TOP_FINAL) $(OWN_TOP_SPEF) $(OWN_CARRIER_FINAL) $(OWN_CARRIER_SPEF)
+
+# Utilization, insertion delay and skew of the partition and of the flat top
+own-clock:
+	scripts/own_check.sh clock_tree python3 scripts/own_clock.py --jobs $(OWN_JOBS) \
+	    $(OWN_TOP_FINAL) $(OWN_TOP_SPEF) $(OWN_CARRIER_FINAL) $(OWN_CARRIER_SPEF)
+
+# Both levels' static drop added, from their sign-off runs
+own-ir:
+	scripts/own_check.sh ir_sum python3 scripts/own_ir.py --top-signoff $(OWN_TOP_SIGNOFF) \
+	    --carrier-signoff $(OWN_CARRIER_SIGNOFF) $(OWN_TOP_FINAL) $(OWN_CARRIER_FINAL)
