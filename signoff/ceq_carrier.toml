@@ -38,6 +38,13 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Partition bench at the ports
+[[extra_bench]]
+top = "ceq_carrier_tb"
+files = ["tb/ceq_carrier_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset", "+test=bist", "+test=traffic +end=stop", "+test=traffic +end=reset"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
