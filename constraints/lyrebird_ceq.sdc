@@ -130,6 +130,15 @@ set_output_delay {*}$test -min 0.0 [get_ports tdo]
 if {$mode eq "flow"} {
     set_input_delay {*}$core -max [expr {0.4 * $period}] [get_ports {test_mode scan_en}]
     set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en}]
+
+    # Scan latches pass data only while scan_en is high, that is in shift at
+    # 40 ns, where sign-off's shift mode times them in full. At the core
+    # period their half-cycle paths into the partitions can't be met and
+    # would take over setup repair, so the flow repairs only their hold.
+    set latches [get_cells -quiet scan_lockup_*]
+    if {[llength $latches]} {
+        set_false_path -setup -from $latches
+    }
 }
 
 # rst_n

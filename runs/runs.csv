@@ -20,3 +20,14 @@ carrier_routed,ceq_carrier,detailed route,0.261,0.000,-0.050,,0,621334
 carrier_routed,ceq_carrier,hold round,0.151,0.000,0.033,,0,621468
 carrier_routed,ceq_carrier,final,0.212,0.000,0.029,0,0,622063
 carrier_signoff,ceq_carrier,signoff,0.124,0.000,0.018,0,0,622060
+top_clock_tree,lyrebird_ceq,place,0.045,0.000,-0.575,,,504752
+top_clock_tree,lyrebird_ceq,clock tree,0.032,0.000,0.029,,,543494
+top_clock_tree,lyrebird_ceq,global route,-0.023,-0.106,0.008,0,,552594
+top_clock_tree,lyrebird_ceq,detailed route,,,,,1326,552594
+carrier_scan_hops,ceq_carrier,place,0.000,0.000,-0.622,,,578491
+carrier_scan_hops,ceq_carrier,global route,-0.099,-0.553,0.034,0,,607599
+carrier_scan_hops,ceq_carrier,final,0.000,0.000,0.029,0,0,608454
+carrier_scan_hops,ceq_carrier,signoff,0.000,0.000,0.019,0,,608450
+top_scan_latches,lyrebird_ceq,place,-0.713,-58.507,-0.493,,,519561
+top_scan_latches,lyrebird_ceq,clock tree,-1.588,-136.982,-0.683,,,563620
+top_scan_latches,lyrebird_ceq,detailed route,,,,,1155,569781

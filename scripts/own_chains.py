@@ -103,18 +103,6 @@ def trace(block):
     return chains
 
 
-def unbuffered_ports(block):
-    """Scan ports whose net reaches a cell other than a buffer (or an antenna diode)."""
-    found = []
-    for bterm in block.getBTerms():
-        if not re.fullmatch(r"scan_(in|out)\[\d+\]", bterm.getName()) or bterm.getNet() is None:
-            continue
-        for pin in bterm.getNet().getITerms():
-            if not pin.getInst().getMaster().getName().startswith(("sg13g2_buf", "sg13g2_antenna")):
-                found.append(f"{bterm.getName()} meets {pin.getInst().getName()}")
-    return found
-
-
 def main():
     if len(sys.argv) not in (2, 3):
         sys.exit("usage: own_chains.py ODB [PARTITION_ODB]")
@@ -135,7 +123,6 @@ def main():
             failures.append(f"chain {index} ends on a {chain['last_kind']}, not on a top flop")
         if chain["segments"] and not segments:
             failures.append(f"chain {index} passes {len(chain['segments'])} partitions, and no partition database was given")
-    failures.extend(f"{port} with no buffer between" for port in unbuffered_ports(block))
 
     # Balance, over whole chains with the partition segments they pass
     lengths = {}

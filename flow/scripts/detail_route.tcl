@@ -17,7 +17,7 @@ if {![grt::have_routes]} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -output_drc $reports/7_route_drc.rpt -verbose 1]
+    -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 4 -verbose 1]
 detailed_route {*}$route_args
 
 # Antennas on the routed wires

@@ -23,6 +23,9 @@ proc connect_scan_enable {block} {
 
 # Scan flops whose scan input is still open, with their centres in microns.
 # The chains' own tail flops are left out, as they have a fixed place.
+# A synchronizer's first stage must feed its second stage and nothing else,
+# which no place on a chain allows, so it stays off the chains with its scan
+# pins tied low.
 proc open_scan_flops {block} {
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set flops {}
@@ -30,6 +33,11 @@ proc open_scan_flops {block} {
         set pin [$inst findITerm SCD]
         if {$pin eq "NULL" || [$pin getNet] ne "NULL"} continue
         if {[string match scan_tail_* [$inst getName]]} continue
+        if {[string match *first_stage* [$inst getName]]} {
+            tie_low $block $inst SCE
+            tie_low $block $inst SCD
+            continue
+        }
         set box [$inst getBBox]
         lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] \
             [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
@@ -353,15 +361,6 @@ proc polar {flops origin cut} {
     return $result
 }
 
-# A synchronizer's first stage can't be a chain's last flop
-proc avoid_first_stage_end {order} {
-    set last [lindex $order end 0]
-    if {[string match *first_stage* [$last getName]] && [llength $order] > 1} {
-        set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
-    }
-    return $order
-}
-
 # Segments of a partition
 # Every segment starts and ends at the port corner. The flops nearest the
 # scan inputs start the segments, one each. The rest are cut into wedges of
@@ -422,7 +421,7 @@ proc stitch_segments {block count corner_x corner_y report} {
         set first $last
         set start [lindex $starts $segment]
         set order [order_path [lrange $start 1 2] $wedge [lindex $outputs $segment] [expr {2 * $::scan_hop}]]
-        set order [avoid_first_stage_end [concat [list $start] $order]]
+        set order [concat [list $start] $order]
 
         lassign [port_reach $block "scan_in\[$segment\]"] buffer pin wire
         set walk [walk_start [$pin getNet] [centre $pin] $wire]
