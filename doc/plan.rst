@@ -798,16 +798,37 @@ What is measured where
      - the floorplan check (``scripts/check_floorplan.py``), in CI on the placed design
    * - chain count, lengths and hops
      - 16 chains within 5%, hops of at most 150 um
-     - the scan chain and hop check (not built yet)
+     - ``scripts/own_chains.py`` on the placed and routed databases
    * - scan shift through every chain
      - passes on the routed netlists
-     - the scan shift simulation (not built yet)
+     - ``scripts/own_shift.py`` on the netlists written from the routed databases
    * - MBIST
      - passes within 20,000 cycles on the routed netlists
-     - the ``mbist_traffic`` run, on the final netlists through sign-off's gate-level runs
+     - the ``mbist_traffic`` run, on the final netlists through sign-off's gate-level runs, and ``scripts/own_mbist.py`` with one faulty macro
    * - control outputs after reset
      - none unknown
-     - the four-state reset simulation in Icarus (not built yet)
+     - ``scripts/own_xcheck.py``, a four-state reset simulation in Icarus
    * - DRC, LVS, antennas, routing
      - no violation
      - sign-off
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2788ea8, the last commit that changed ``rtl/``. The first full pass through layout, the review table and the testbench called for no further RTL change: the open scan rows of the review (S-05 and S-06) are met by the stitching and placement, not by the RTL. From here on an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI with the mutants.
+
+The freeze fixes these outlines, in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+   * - partition ``ceq_carrier``
+     - 1,652.16 x 1,098.72 (1,815,261 um²)
+     - (0.96, 3.78) to (1,651.20, 1,096.20)
+   * - top ``lyrebird_ceq``
+     - 3,424.80 x 2,557.80 (8,759,953 um², 1.34:1)
+     - (30.24, 30.24) to (3,394.56, 2,525.04)
+
