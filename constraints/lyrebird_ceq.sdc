@@ -131,6 +131,10 @@ if {$mode eq "flow"} {
     set_input_delay {*}$core -max [expr {0.4 * $period}] [get_ports {test_mode scan_en}]
     set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en}]
 
+    # scan_en is held by case analysis in every sign-off mode, and the TCK
+    # registers that chain 15 carries see it only as a crossing from clk
+    set_false_path -from [get_ports scan_en] -to [get_clocks tck]
+
     # Scan latches pass data only while scan_en is high, that is in shift at
     # 40 ns, where sign-off's shift mode times them in full. At the core
     # period their half-cycle paths into the partitions can't be met and

@@ -22,8 +22,9 @@ scan_port_cells $block [expr {$::env(DESIGN_NAME) ne "ceq_carrier"}]
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
 # Partial blockages serve global placement only
+# A hard blockage reads a density of 0, and stays.
 foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] < 100.0} {
+    if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
         odb::dbBlockage_destroy $blockage
     }
 }
