@@ -3,7 +3,7 @@ Lyrebird-CEQ design review
 
 The plan of Lyrebird-CEQ was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults that could be shown with a failing case were kept. Rows R-01 to R-12 come from the first review and S-01 to S-06 from the second. P-01 to P-04 were found while the specification was written, when its budgets were worked out again. The fixes are part of the specification.
 
-Names in code type in the last column are runs of the top-level testbench, except ``tests/lanes3``, which builds the partition on its own. Three checks are not built yet: the scan chain and hop check, the scan shift simulation and the four-state reset simulation. Scan stitching is not built yet either, so the scan rows (R-05, R-06, S-05, S-06 and P-03) have no check that runs until it is. Elsewhere a row that names one of these checks is covered, for now, only by the other checks it names.
+Names in code type in the last column are runs of the top-level testbench, except ``tests/lanes3``, which builds the partition on its own. The scan chain and hop check (``scripts/own_chains.py``), the scan shift simulation (``scripts/own_shift.py``) and the four-state reset simulation (``scripts/own_xcheck.py``) have run on the placed databases and on the routed partition; the routed top does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ Names in code type in the last column are runs of the top-level testbench, excep
      - The SRAM arrays start unknown. Pass 1 reads the in-use set and writes X + mu e x into the training set, and no later burst writes a known tap, so every soft symbol stays unknown. A reset released within a half-slot also leaves ring words unwritten in the first regressor windows.
      - high
      - The tap writer zeroes all 64 words of both tap macros after ``rst_n``, after an MBIST run and at every anchor (64 cycles). Samples before period 0 read as zero (P-01). Training starts on the first burst whose regressors all lie at or after period 0.
-     - ``reset_core``, sign-off's gate-level runs from random starts and from all ones, the four-state reset simulation (not built yet)
+     - ``reset_core``, sign-off's gate-level runs from random starts and from all ones, the four-state reset simulation
    * - R-02
      - MBIST is started through the TAP, and ``rst_n`` pulses for 8 cycles during group one with ``trst_n`` high. The synchronizer resets to 0, sees the run bit still set two cycles after release and starts a new run, so ``A_BIST_EN`` rises on all 18 macros for about 10,240 cycles while samples stream in.
      - high
@@ -38,12 +38,12 @@ Names in code type in the last column are runs of the top-level testbench, excep
      - The crossings from south-west to north-west and from north-east to south-east span the 300 um band plus pin offsets and cell insets, so one latch halfway leaves hops of 180 to 215 um, 32 times. The chains as drawn also never visit the input stage, descrambler, despreader, retimer or output stage.
      - high
      - Each band crossing carries a top scan flop at about a third and the top lockup latch at about two thirds. Every top flop is on a chain. Hops are measured from pin to cell as well as from cell to cell.
-     - the scan chain and hop check (not built yet), the scan shift simulation (not built yet)
+     - the scan chain and hop check, the scan shift simulation
    * - R-06
      - Chain k ends in the south-east partition's lockup latch near the die centre and runs 880 um down the spine with no element. The latch launches at 20 ns and the 18 ns output delay needs the bit at the pin by 22 ns, so 1.75 ns must cover the latch, about 2 ns of clock latency and the wire. The hop also breaks the 150 um rule.
      - high
      - Top scan flops at most 150 um apart along the spine in both directions. The last element of every chain is a rising-edge top flop beside its ``scan_out`` pin.
-     - shift-mode timing in sign-off, the hop check (not built yet)
+     - shift-mode timing in sign-off, the hop check
    * - R-07
      - At three lanes with lanes 0 and 1 bound to antenna 0 and lane 2 to antenna 1, lane 2 carries 64 taps, so the output takes 64 cycles and one training pass ends at chip 960.
      - medium
@@ -97,13 +97,13 @@ Names in code type in the last column are runs of the top-level testbench, excep
    * - S-05
      - All 16 chains passed from top flops straight into the south-west partition's first flops, on another clock branch, with no lockup latch, so shift hold rested on the skew between the two branches.
      - high
-     - The upward spine part of each chain ends with a top lockup latch on the top clock beside the south-west partition's scan inputs. Planned, not built yet (scan stitching).
-     - shift-mode timing in sign-off and the scan shift simulation, once the chains are stitched (not built yet)
+     - The upward spine part of each chain ends with a top lockup latch on the top clock beside the south-west partition's scan inputs (``scan_lockup_K_climb``).
+     - shift-mode timing in sign-off (not run on the top yet) and the scan shift simulation, which passes on the placed top
    * - S-06
      - The 36 input registers at the west edge lie about 1,700 um from the band's centre, with no flops between, so no chain could reach them in hops of 150 um.
      - high
-     - One more register stage of all 36 input bits in the input stage, placed along the west half of the band by the floorplan.
-     - the hop check (not built yet)
+     - One more register stage of all 36 input bits in the input stage. Placement is not steered, and the chains reach the input registers through stepping latches where no flop lies within 125 um.
+     - the hop check, which passes on the placed top (longest hop 138 um)
    * - P-01
      - A carrier is restarted at chip index 392. The burst of that half-slot is trained and the new set filters chips from 400 on. The regressors of chips 400 to 407 reach back to chips 384 to 391, before the anchor, where the ring still holds the previous start's samples (or March data after an MBIST run). The arithmetic takes those samples as zero, so the half-slot's MAC symbols differ from the model if only words unwritten since reset read as zero.
      - medium
@@ -118,7 +118,7 @@ Names in code type in the last column are runs of the top-level testbench, excep
      - The north-west partition's segment k leaves at its ``scan_out[k]`` pin and the north-east partition's begins at its ``scan_in[k]`` pin, across the 25 um gap where no top element may stand. With both pins 55 um from their port corners the hop is 25 + 55 + 55 = 135 um between pins, and the insets of the latch and the first flop take it past 150 um.
      - low
      - The pin order puts all 32 scan pins within 20 um of the port corner, so this hop is at most 65 um between pins.
-     - the hop check (not built yet)
+     - the hop check
    * - P-04
      - The plan allowed D + d up to 449. At D = 441 and d = 8, chip 623 leaves the partition in cycle 48 of period 1064, and the top may write the MAC symbols as late as period 1072, whose first cycle is when slot 0 is due.
      - low
