@@ -112,8 +112,20 @@ set_output_delay {*}$core -max 4.2 [get_ports out_*]
 set_output_delay {*}$core -min 0.0 [get_ports out_*]
 
 # Scan pairs: 16 ns in and 18 ns out of the 40 ns shift cycle, the same
-# shares of the period in the other modes
-set scan_input [expr {$mode eq "shift" ? 16.0 : 0.4 * $period}]
+# shares of the period in the other modes. The flow times every mode at the
+# core period, where 0.4 of it leaves the stepping latches behind scan_in
+# 0.4 ns of setup slack, less than the hold buffers that their late clock
+# branches need, so hold repair gave up on them (RSZ-0064, -0.36 ns at the
+# fast corner). Scan data enters only in shift, with 24 ns left of the
+# 40 ns cycle, so the flow gives scan_in no input delay: a whole core
+# period is still less than shift leaves. Hold keeps its 0 ns in every mode.
+if {$mode eq "shift"} {
+    set scan_input 16.0
+} elseif {$mode eq "flow"} {
+    set scan_input 0.0
+} else {
+    set scan_input [expr {0.4 * $period}]
+}
 set scan_output [expr {$mode eq "shift" ? 18.0 : 0.45 * $period}]
 set_input_delay {*}$core -max $scan_input [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]

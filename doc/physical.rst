@@ -213,12 +213,14 @@ The top places the four partitions in two rows, with the band of top logic betwe
 
 The north row is 35 um narrower than the south row, because its gap is narrower than the spine, so it is centred over the spine. The band holds the top's cells from the west edge to the east edge. Its area is 3,364 x 300 um less the retimer macros, about 820,000 um², which the top's synthesis (21,303 cells, 474,524 um² with scan flops) fills to 58%, against 28% at the planned 12,000 cells.
 
-The two retimer macros (``RM_IHPSG13_1P_256x64_c2_bm_bist``) stand side by side in the upper part of the band's east half, in ``R0`` so their pins face south into the band, 5.04 um below the north-east partition and 20.16 um apart. The pair is centred in the east half, where the despreader hands them symbols and the output stage takes them to the east edge.
+The two retimer macros (``RM_IHPSG13_1P_256x64_c2_bm_bist``) stand side by side in the upper part of the band's east half, in ``R0`` so their pins face south into the band, 23.94 um below the north-east partition and 20.16 um apart. The pair stands at the east end of the core, one 4.8 um halo in, where the output stage takes the symbols to the east edge, and its west edge clears the north-east partition's pin field and that field's keep-out.
 
 Keep-outs
 ~~~~~~~~~
 
 Logic goes in the band and the spine only. Everything north of the band is closed to cells (the north gap and the strips beside the north partitions), and so are the channel between the retimer macros and a strip along their pin edge. Every macro has the same 4.8 um halo as in the partition.
+
+Each partition brings its 182 ports out on every Metal2 and Metal4 track of a 48 um stretch of its edge. A strip in front of each such pin field, 18.90 um (five rows) deep and 10 um wider than the field on either side (``PIN_KEEPOUT``, ``PIN_KEEPOUT_SIDE``), is closed to cells, so that the port nets fan out over empty rows. Without it the band's cells and the partition diodes stood up to the pins, and the detailed router stalled at about 1,400 markers, all within 25 um of the four pin fields (run record ``runs/top_route_stall.rst``).
 
 Pins
 ~~~~

@@ -42,7 +42,9 @@ export SPINE_WIDTH = 60.0
 export NORTH_GAP = 24.96
 export MACRO_GAP = 20.16
 export MACRO_HALO = 4.8
-export RETIMER_CLEARANCE = 5.04
+export RETIMER_CLEARANCE = 23.94
+export PIN_KEEPOUT = 18.90
+export PIN_KEEPOUT_SIDE = 10.0
 export SPINE_DENSITY = 0.6
 
 # Power grid

@@ -74,8 +74,12 @@ puts "SRAM outputs: $index buffered"
 
 # Slew, capacitance and hold repair
 # The SRAM pins' own limits are met on global-route estimates but a few
-# are missed once extracted, so repair_design runs here once more.
-repair_design
+# are missed once extracted, so repair_design runs here once more. Sign-off
+# takes the slow corner's capacitance as the extraction rules' nominal
+# times 1.12, and this extraction is nominal, so the repair keeps 15% off
+# each limit: with none, one SRAM address pin read 0.631 ns against its
+# 0.595 ns limit at sign-off.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 detailed_placement
 check_placement -verbose

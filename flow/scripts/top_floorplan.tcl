@@ -103,8 +103,9 @@ if {[llength $retimers] != 2} {
 set macro_width 784.48
 set macro_height 118.78
 set pair_width [expr {2 * $macro_width + $::env(MACRO_GAP)}]
-set east_half [expr {$width - $margin - ($centre + $spine / 2)}]
-set x [expr {round(($centre + $spine / 2 + ($east_half - $pair_width) / 2) / 0.48) * 0.48}]
+# The pair stands at the east end of the core, one halo in, so that its west
+# edge clears the north-east partition's pin field.
+set x [expr {floor(($width - $margin - $::env(MACRO_HALO) - $pair_width) / 0.48) * 0.48}]
 set macro_y [expr {round(($band_top - $::env(RETIMER_CLEARANCE) - $macro_height) / 0.42) * 0.42}]
 foreach name [lsort -dictionary $retimers] {
     set inst [$block findInst $name]
@@ -133,6 +134,42 @@ if {$west_free > 0} {
         odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($margin * $dbu)}] \
             [expr {round($x2 * $dbu)}] [expr {round($band_bottom * $dbu)}]
     }
+}
+
+# Pin fields
+# Each partition brings its ports out on every Metal2 and Metal4 track of a
+# 48 um stretch of its edge. With the band's cells and the partition diodes
+# packed up to those pins, the detailed router stalled at about 1,400
+# markers, all within 25 um of the four pin fields. A strip PIN_KEEPOUT deep
+# and PIN_KEEPOUT_SIDE wider than the field on either side stays free of
+# cells, so that the port nets fan out over empty rows.
+foreach {name orientation x y} $places {
+    set inst [$block findInst $name]
+    set xs {}
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        lassign [$pin getAvgXY] found pin_x
+        if {$found} {
+            lappend xs [expr {$pin_x / double($dbu)}]
+        }
+    }
+    if {[llength $xs] == 0} {
+        error "$name has no placed signal pin"
+    }
+    set box [$inst getBBox]
+    set x1 [expr {[tcl::mathfunc::min {*}$xs] - $::env(PIN_KEEPOUT_SIDE)}]
+    set x2 [expr {[tcl::mathfunc::max {*}$xs] + $::env(PIN_KEEPOUT_SIDE)}]
+    if {[$box yMin] / double($dbu) >= $band_top - 0.01} {
+        set y1 [expr {$band_top - $::env(PIN_KEEPOUT)}]
+        set y2 $band_top
+    } else {
+        set y1 $band_bottom
+        set y2 [expr {$band_bottom + $::env(PIN_KEEPOUT)}]
+    }
+    odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    puts [format "pin field of %s: keep-out %.2f to %.2f um by %.2f to %.2f um" $name $x1 $x2 $y1 $y2]
 }
 
 # Spine density
