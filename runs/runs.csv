@@ -31,3 +31,4 @@ carrier_scan_hops,ceq_carrier,signoff,0.000,0.000,0.019,0,,608450
 top_scan_latches,lyrebird_ceq,place,-0.713,-58.507,-0.493,,,519561
 top_scan_latches,lyrebird_ceq,clock tree,-1.588,-136.982,-0.683,,,563620
 top_scan_latches,lyrebird_ceq,detailed route,,,,,1155,569781
+carrier_signoff_pass,ceq_carrier,signoff,0.000,0.000,0.016,0,0,608807
