@@ -48,6 +48,21 @@ Run 6, commit 3a05b44::
     [INFO DRT-0199]   Number of violations = 257.
     [INFO DRT-0199]   Number of violations = 254.
     [INFO DRT-0199]   Number of violations = 213.
+    [INFO DRT-0199]   Number of violations = 205.
+    [INFO DRT-0199]   Number of violations = 205.
+    ...
+    [INFO DRT-0199]   Number of violations = 33.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 30 net violations.
+    ...
+    [INFO DRT-0199]   Number of violations = 1446.
+    [INFO DRT-0199]   Number of violations = 156.
+    [INFO DRT-0199]   Number of violations = 140.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 1 net violations.
+    detailed route: 0 markers
+
+The route reached no marker in its fifteenth iteration, 54 minutes after it began, and the antenna round's second route in four more. This is the layout that went on to GDS.
 
 The north fields were clean from the fourth iteration on. The 311 markers left there were all on the south row's two fields, at y 1,128 to 1,131 um, right on the pins, between pairs of neighbouring port nets on one layer (``chp_data[89]`` against ``chp_data[91]``, ``cfg_wdata[5]`` against ``cfg_wdata[7]``)::
 
@@ -62,7 +77,7 @@ The north fields were clean from the fourth iteration on. The 311 markers left t
           73  (   1650,    1100)  Metal Spacing 50, Short 23
           31  (   1700,    1100)  Short 20, Metal Spacing 11
 
-Fix 2: the south row on the track grid
---------------------------------------
+Tried, not taken: the south row on the track grid
+--------------------------------------------------
 
-The partition places its pins on its own 0.48 um grid. The north partitions stand at x = 48.00 and 1,725.12 um, whole multiples of 0.48 um, but the south ones stood at 30.48 and 1,742.64 um, because half the 60 um spine is 62.5 track pitches. Every south pin therefore lay halfway between two of the top's Metal2 or Metal4 tracks, and the router had to reach pins 0.48 um apart from off-track. ``flow/scripts/top_floorplan.tcl`` now rounds each partition's origin down to the grid, which moves the south row 0.24 um west and leaves the die, the core and the north row unchanged.
+The partition places its pins on its own 0.48 um grid. The north partitions stand at x = 48.00 and 1,725.12 um, whole multiples of 0.48 um, but the south ones stood at 30.48 and 1,742.64 um, because half the 60 um spine is 62.5 track pitches. Every south pin therefore lay halfway between two of the top's Metal2 or Metal4 tracks, and the router had to reach pins 0.48 um apart from off-track. Rounding each partition's origin down to the grid in ``flow/scripts/top_floorplan.tcl`` would move the south row 0.24 um west and leave the die, the core and the north row unchanged. A run with that change (in a build folder of its own, on the same partition views) had reached its third iteration (16,896 and 6,440 markers) when run 6 reached no marker; it was stopped then, to keep the cores for the sign-off of run 6, and the change is not in the flow. Its first-iteration count is no better than run 6's, so whether it would have routed sooner is not known. The south pins standing off the top's track grid is listed as a weakness of the floorplan.
