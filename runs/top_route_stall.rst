@@ -81,3 +81,20 @@ Tried, not taken: the south row on the track grid
 --------------------------------------------------
 
 The partition places its pins on its own 0.48 um grid. The north partitions stand at x = 48.00 and 1,725.12 um, whole multiples of 0.48 um, but the south ones stood at 30.48 and 1,742.64 um, because half the 60 um spine is 62.5 track pitches. Every south pin therefore lay halfway between two of the top's Metal2 or Metal4 tracks, and the router had to reach pins 0.48 um apart from off-track. Rounding each partition's origin down to the grid in ``flow/scripts/top_floorplan.tcl`` would move the south row 0.24 um west and leave the die, the core and the north row unchanged. A run with that change (in a build folder of its own, on the same partition views) had reached its third iteration (16,896 and 6,440 markers) when run 6 reached no marker; it was stopped then, to keep the cores for the sign-off of run 6, and the change is not in the flow. Its first-iteration count is no better than run 6's, so whether it would have routed sooner is not known. The south pins standing off the top's track grid is listed as a weakness of the floorplan.
+
+The repair round on extracted wires
+-----------------------------------
+
+``flow/scripts/route_hold.tcl`` on run 6's routed top (the round that the partition passes through) read, once extracted and in the flow's single mode::
+
+    extracted, before hold repair:
+    worst slack min -0.03
+    wns max -0.25
+    SRAM outputs: 34 buffered
+    [INFO RSZ-0034] Found 20 slew violations.
+    [INFO RSZ-0036] Found 14 capacitance violations.
+    [INFO RSZ-0038] Inserted 42 buffers in 40 nets.
+    [INFO RSZ-0032] Inserted 30 hold buffers.
+    hold repair: 749 nets to route again
+
+Its incremental route went 4,690, 1,005, 882, 472, 404, 400, 369, 327, 318 and 318 markers, and its iterations had grown to about 8 minutes. It was stopped after 37 minutes, without a report of where the markers lay. The top's chain now goes from the detailed route straight to fill (``flow/Makefile.inc``), so the misses that this round would have mended stand in the top's sign-off run instead. A smaller round (only the hold buffers, and only their nets destroyed) was not tried.
