@@ -8,6 +8,9 @@ include scripts/own_checks.mk
 
 SIGNOFF_CORES ?= 6
 
+# The partition has no TAP, so its hand-off SDCs leave out the jtag mode
+build/handoff/ceq_carrier/done: HANDOFF_MODES = func shift capture mbist
+
 .PHONY: all model-test vectors bench mutants lanes3 early ci ci-function ci-flow signoff
 
 all: flow-place
