@@ -32,3 +32,4 @@ top_scan_latches,lyrebird_ceq,place,-0.713,-58.507,-0.493,,,519561
 top_scan_latches,lyrebird_ceq,clock tree,-1.588,-136.982,-0.683,,,563620
 top_scan_latches,lyrebird_ceq,detailed route,,,,,1155,569781
 carrier_signoff_pass,ceq_carrier,signoff,0.000,0.000,0.016,0,0,608807
+top_signoff_first,lyrebird_ceq,signoff,-0.984,,-1.460,0,0,579970

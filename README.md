@@ -2,36 +2,40 @@
 
 Lyrebird-CEQ is the four-carrier chip equalizer of an EV-DO Rev B forward link, in IHP SG13G2 at 117.9648 MHz (96 cycles per chip). It sits between the digital front end and the turbo decoder. Each carrier has its own hardened partition, `ceq_carrier`, which keeps one half-slot of half-chip samples from two antennas, trains a 128-tap fractionally spaced NLMS equalizer on every 96-chip pilot burst and filters the chips that follow. The top level, `lyrebird_ceq`, places the partition four times, descrambles and despreads the equalized chips into soft symbols, releases every soft symbol exactly 49,152 cycles after its reference sample, and holds the configuration packet handler, the MBIST controller and an IEEE 1149.1 TAP.
 
-![Top level at global route: four partitions round the band and spine](runs/lyrebird_ceq_placed.png)
+![Routed top level: four partitions round the band and spine](runs/lyrebird_ceq_routed.png)
 
 ![Routed partition](runs/ceq_carrier_routed.png)
 
-The design is **not signed off**. The RTL is frozen (doc/plan.rst, section "RTL freeze"). The partition is routed to GDS, and its full `signoff run` on the routed database of commit 6b1d7ab failed only `crossings` (a reset synchronizer's first stage on a scan chain, fixed since) and `record` (figures changed since they were recorded); `electrical` and `mutants` now pass. The top is placed, has its clock tree and is globally routed with no overflow, but its detailed route stalls at about 1,150 to 1,350 markers, so it has no GDS and no sign-off run yet.
+The design is **not signed off** as a whole. The RTL is frozen (doc/plan.rst, section "RTL freeze"). Figures below come from commit e4fbfd3's flow, built from an empty build folder, unless a row says otherwise.
+
+- The partition `ceq_carrier` is signed off: `signoff run signoff/ceq_carrier.toml` ended `SIGNOFF PASS ceq_carrier: 28 passed` on the routed partition of commit 3a05b44 (run record `runs/carrier_signoff_pass.rst`), and commit e4fbfd3 does not change the partition's flow.
+- The top `lyrebird_ceq` is routed to GDS with no router marker (`runs/top_route_stall.rst`), and its first full `signoff run` ended `SIGNOFF FAIL lyrebird_ceq: 20 passed; failed: gatesim, equiv, rtl, crossings, antenna, ir, drc, slack, clocks, electrical, record`. Each miss stands in `signoff/pending` with its figure and cause, where found.
 
 ## Targets and measured results
 
-Figures name their run records in `runs/` and the commit of the scripts that made them. The partition's routed figures come from commit 6b1d7ab (run record `runs/scan_hops.rst`); the top's clock-tree and global-route figures from commit 411fef1 on views of the routed partition of commit a151cb7 (run record `runs/top_clock_tree.rst`); the RTL figures from `signoff run --only lock,design,bench,coverage,mutants` at commit 4be7e72.
+Figures name their run records in `runs/` and the commit whose flow made them. The top's figures come from commit e4fbfd3's layout (first full top sign-off, `build/signoff/lyrebird_ceq`), the partition's from commit 3a05b44; the RTL figures from the sign-off runs' `bench`, `coverage` and `mutants` checks.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| latency, sample to soft symbol | exactly 49,152 cycles | every soft symbol of all vector runs at its exact cycle (RTL); the partition's gate-level runs pass in sign-off | met on RTL and partition netlists; top netlists not run |
+| latency, sample to soft symbol | exactly 49,152 cycles | every soft symbol of all vector runs at its exact cycle (RTL); the partition's gate-level runs pass in sign-off; the top's synthesized netlist passes, its final netlist fails seed 2 of every run (`gatesim`) | met on RTL and partition; top final netlist open |
 | output cycles per chip (`bench_output_cycles`) | at most 32 | 32 (RTL, workload run) | met |
 | NLMS passes per burst (`bench_nlms_passes`) | at least 2 | 2 (RTL, workload run) | met |
 | partition cells | about 17,000 planned, 34,000 locked | 39,556 without ABC buffers | over the plan |
 | top cells | about 12,000 planned, 24,000 locked | 21,303 without ABC buffers | over the plan |
 | outlines (frozen) | top about 1.6:1 | partition 1,652.16 x 1,098.72 um, top 3,424.80 x 2,557.80 um (1.34:1) | top aspect missed (`floorplan_top`) |
-| setup and hold, every mode, both corners, extracted | no violation | partition: `slack` passes in all four modes at both corners, setup slack 0.000 ns, hold 0.019 ns (sign-off); top: WNS -0.023 ns, hold +0.008 ns at global route (flow, commit 411fef1) | partition met; top open |
+| setup and hold, every mode, both corners, extracted | no violation | partition: `slack` passes in all four modes at both corners, setup 0.000 ns, hold 0.016 ns (sign-off, commit 3a05b44); top: setup -0.984 ns in func and capture (stepping latch into a partition's scan_in, 208 endpoints), hold -0.018 ns in func, -1.460 ns in shift (sign-off) | partition met; top open (`lyrebird_ceq:slack`) |
 | top global-route overflow | 0 | 0 | met |
-| top detailed route | no marker | about 1,326 markers after nine iterations (commit 411fef1) and 1,155 after ten (commit 408769c), still falling slowly | open |
-| partition layout checks | sign-off | DRC, LVS, placement, routing, antenna, grid, macros, equivalence, RTL match, structure, clocks, electrical, power (30.5 mW) and gate-level runs pass; `crossings` failed on the reset synchronizer, since fixed | partition open until rerun |
-| static IR drop at 1.25 x peak | 2% summed (0.5% partition, 1.1% top) | partition 0.11% at the workload, 0.17% at 1.25 x peak (`scripts/own_ir.py`); top not run | open (`ir_sum`) |
-| hold buffers | under 10% of cell area | partition 0.6%; top 0.8% after its clock tree | met where measured |
+| top detailed route | no marker | 0 markers after 15 iterations, with keep-outs at the partitions' pin fields (`runs/top_route_stall.rst`) | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, power 30.55 mW, cell area 608,807 um² (commit 3a05b44, `runs/carrier_signoff_pass.rst`) | met |
+| top sign-off | SIGNOFF PASS | fails antenna, crossings, electrical, slack, clocks, gatesim, ir, equiv, rtl, drc and record, power 150.73 mW; DRC 6 TopVia1 spacing markers over a retimer macro, record not written; LVS, mutants, power, placement, routing and the others pass | open |
+| static IR drop at 1.25 x peak | 2% summed (0.5% partition, 1.1% top) | partition 0.17% at 1.25 x peak (`scripts/own_ir.py`); top alone 2.69% (VSS) and 2.14% (VDD) at the workload (sign-off `ir`) | open (`ir_sum`, `lyrebird_ceq:ir`) |
+| hold buffers | under 10% of cell area | partition 0.69%, top 3.28% on the routed databases (`scripts/own_holdbuf.py`) | met |
 | scan chains | 16, within 5% | 16 segments of 219 or 220 flops per partition, top chains within 0.4% | met |
-| scan hops | at most 150 um, pins included | partition 139 um routed; top 138 um placed (`scripts/own_chains.py`) | met where measured; routed top open |
+| scan hops | at most 150 um, pins included | partition 139 um routed; routed top 254 um, 22 hops over (`scripts/own_chains.py`) | partition met; top open (`scan_hops`) |
 | clock skew at the top | 0.30 ns between top port flops and partition port registers | 0.826 ns (slow) on the clock-tree database with estimated parasitics (`scripts/own_clock.py`) | open (`clock_tree`) |
 | flat timing across the hierarchy | no negative slack | not run on routed databases; on the clock-tree database all paths between levels pass | open (`flat_timing`) |
-| MBIST | March C- on 18 macros within 20,000 cycles on routed netlists | 10,445 cycles, pass, faulty macro 11 reported, on the RTL, synthesized and placed netlists | routed netlists open |
-| mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 20 of 20; partition 28 of 30 and 18 of 20 with the partition bench | met |
+| MBIST | March C- on 18 macros within 20,000 cycles on routed netlists | 10,445 cycles on the routed netlists, but the clean run reports the two retimer SRAMs failing; passed on the RTL, synthesized and placed netlists | open (`mbist`) |
+| mutants | 26 of 30 and 14 of 20 | `mutants` passes at both levels in the full sign-off runs; partition by its own bench alone 76.7% (all), which binds at a release | met |
 | coverage (RTL lines, branches) | 90%, 90% | top 99.3%, 97.7%; partition 99.2%, 96.4% | met |
 | three-lane partition (R-07) | 43 cycles, one pass, bit-exact | 43, 1, bit-exact (`tests/lanes3`) | met |
 
@@ -44,20 +48,22 @@ Closed:
 - the specification (`doc/plan.rst`, `doc/interface.rst`), the physical design (`doc/physical.rst`), the review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`);
 - the bit-exact reference model (`model/`), its 35 self-tests and the vectors it writes (`tests/cases/`);
 - the RTL of both levels, at four and at three lanes, frozen at commit 2788ea8;
-- the self-checking testbench (ten runs) and the partition's own bench (four runs), passing;
-- the mutants at both levels, and coverage in CI;
-- scan stitching under the 150 um hop rule with buffered scan ports, the south-west entry latch (S-05), tail flops by the scan outputs (R-06) and the TCK registers on chain 15;
-- the partition's layout to GDS, and its hand-off views (`make handoff`).
+- the self-checking testbench (ten runs) and the partition's own bench (four runs), passing; mutants and coverage at both levels, in CI;
+- the partition: routed to GDS and signed off (SIGNOFF PASS), with its hand-off views;
+- the top: routed to GDS with no router marker, its first full sign-off run, and its hand-off views (`make handoff`);
+- own checks that pass on the routed databases and hand-off netlists: the four-state reset simulation, the scan shift through every chain, hold-buffer area, chain count and balance.
 
-Open (each own check stands in `signoff/pending`):
+Open (each stands in `signoff/pending` with its figure and cause):
 
-- the top's detailed route, GDS and full `signoff run`; the partition's sign-off must be run again on its latest layout, with `--record`;
-- the own checks that need a routed top: flat timing, clock skew, summed IR drop, and scan shift, MBIST, hold-buffer area and the four-state reset simulation on routed netlists;
-- the top's clock skew across the boundary (0.826 ns against 0.30 ns);
+- the top's sign-off misses: one antenna net, the missing `[[crossing]]` entries, slew and capacitance on extracted wires, setup from stepping latches into the partitions' `scan_in` (the partition's timing view keeps that arc), small hold misses and a shift-mode hold into a synchronizer, clock slew on a leaf that the strip above the retimer macros allowed, the final netlist's gate-level runs with seed 2, IR drop (2.69% against 1.1%), six TopVia1 spacing markers over a retimer macro, and the equivalence and RTL match on the partitions' `scan_in` pins and 414 despreader registers;
+- the top's repair round on extracted wires, which is out of the top's chain because its incremental route stalled at 318 markers (`runs/top_route_stall.rst`);
+- scan hops on the routed top (254 um), MBIST on the routed top netlist (the retimer SRAMs report a failure), flat timing, clock skew and the summed IR drop;
 - the top's die aspect (`floorplan_top`);
-- at a release, the partition's mutant score by the design's own bench alone (76.7%), since an extra bench does not count there.
+- at a release, the partition's mutant score by the design's own bench alone (76.7%).
 
-`make signoff` fails today at the top's detailed route. `signoff run` is the project's sign-off, and no check of it is repeated by the project's own scripts.
+Weaknesses found and not yet mended: the south partitions stand half a track pitch off the top's Metal2 and Metal4 grid, so their pins are reached off-track (the route still converged); the top's antenna check cannot see the partitions' inputs, whose LEF has no antenna values; sign-off's DRC did not check density at either level.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, writes the hand-off views and runs both sign-off runs and the own checks; it fails today on the top's misses above. `signoff run` is the project's sign-off, and no check of it is repeated by the project's own scripts.
 
 ## Layout of the repository
 
