@@ -63,8 +63,9 @@ def fail(message):
     sys.exit(f"clock: {message}")
 
 
-def utilization(database, work, timeout):
-    script = work / f"utilization_{Path(database).stem}.tcl"
+def utilization(level, database, work, timeout):
+    # Named by level: both final databases are called final.odb
+    script = work / f"utilization_{level}.tcl"
     script.write_text(UTILIZATION_TCL.format(database=Path(database).resolve()))
     output = run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", str(script)],
                  script.with_suffix(".log"), timeout)
@@ -144,7 +145,7 @@ def main():
     }
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        used = {level: pool.submit(utilization, database, args.work, args.timeout)
+        used = {level: pool.submit(utilization, level, database, args.work, args.timeout)
                 for level, database in (("ceq_carrier", args.carrier_odb), ("lyrebird_ceq", args.top_odb))}
         jobs = {(level, corner): pool.submit(measure, level, corner, inputs, args.work, args.timeout)
                 for level in LEVELS for corner in CORNERS}

@@ -28,12 +28,12 @@ Figures name their run records in `runs/` and the commit whose flow made them. T
 | top detailed route | no marker | 0 markers after 15 iterations, with keep-outs at the partitions' pin fields (`runs/top_route_stall.rst`) | met |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, power 30.55 mW, cell area 608,807 um² (commit 3a05b44, `runs/carrier_signoff_pass.rst`) | met |
 | top sign-off | SIGNOFF PASS | fails antenna, crossings, electrical, slack, clocks, gatesim, ir, equiv, rtl, drc and record, power 150.73 mW; DRC 6 TopVia1 spacing markers over a retimer macro, record not written; LVS, mutants, power, placement, routing and the others pass | open |
-| static IR drop at 1.25 x peak | 2% summed (0.5% partition, 1.1% top) | partition 0.17% at 1.25 x peak (`scripts/own_ir.py`); top alone 2.69% (VSS) and 2.14% (VDD) at the workload (sign-off `ir`) | open (`ir_sum`, `lyrebird_ceq:ir`) |
+| static IR drop at 1.25 x peak | 2% summed (0.5% partition, 1.1% top) | sum 4.80% (VSS) and 3.80% (VDD) at 1.25 x peak; top alone 2.69% and 2.13% at the workload, partition 0.12% (`scripts/own_ir.py` on both sign-off runs) | open (`ir_sum`, `lyrebird_ceq:ir`) |
 | hold buffers | under 10% of cell area | partition 0.69%, top 3.28% on the routed databases (`scripts/own_holdbuf.py`) | met |
 | scan chains | 16, within 5% | 16 segments of 219 or 220 flops per partition, top chains within 0.4% | met |
 | scan hops | at most 150 um, pins included | partition 139 um routed; routed top 254 um, 22 hops over (`scripts/own_chains.py`) | partition met; top open (`scan_hops`) |
-| clock skew at the top | 0.30 ns between top port flops and partition port registers | 0.826 ns (slow) on the clock-tree database with estimated parasitics (`scripts/own_clock.py`) | open (`clock_tree`) |
-| flat timing across the hierarchy | no negative slack | not run on routed databases; on the clock-tree database all paths between levels pass | open (`flat_timing`) |
+| clock skew at the top | 0.30 ns between top port flops and partition port registers | 0.641 ns (slow), 0.276 ns (fast) on the routed top; partition 0.251 ns among its flops (`scripts/own_clock.py`) | open (`clock_tree`) |
+| flat timing across the hierarchy | no negative slack | routed top with its four partitions: setup -1.040 ns (slow) in func, capture, mbist and jtag from stepping latches into partition SCD pins; shift -0.213 ns setup, -1.388 ns hold; other modes meet hold (`scripts/own_flat_timing.py`) | open (`flat_timing`) |
 | MBIST | March C- on 18 macros within 20,000 cycles on routed netlists | 10,445 cycles on the routed netlists, but the clean run reports the two retimer SRAMs failing; passed on the RTL, synthesized and placed netlists | open (`mbist`) |
 | mutants | 26 of 30 and 14 of 20 | `mutants` passes at both levels in the full sign-off runs; partition by its own bench alone 76.7% (all), which binds at a release | met |
 | coverage (RTL lines, branches) | 90%, 90% | top 99.3%, 97.7%; partition 99.2%, 96.4% | met |
@@ -57,7 +57,7 @@ Open (each stands in `signoff/pending` with its figure and cause):
 
 - the top's sign-off misses: one antenna net, the missing `[[crossing]]` entries, slew and capacitance on extracted wires, setup from stepping latches into the partitions' `scan_in` (the partition's timing view keeps that arc), small hold misses and a shift-mode hold into a synchronizer, clock slew on a leaf that the strip above the retimer macros allowed, the final netlist's gate-level runs with seed 2, IR drop (2.69% against 1.1%), six TopVia1 spacing markers over a retimer macro, and the equivalence and RTL match on the partitions' `scan_in` pins and 414 despreader registers;
 - the top's repair round on extracted wires, which is out of the top's chain because its incremental route stalled at 318 markers (`runs/top_route_stall.rst`);
-- scan hops on the routed top (254 um), MBIST on the routed top netlist (the retimer SRAMs report a failure), flat timing, clock skew and the summed IR drop;
+- scan hops on the routed top (254 um), MBIST on the routed top netlist (the retimer SRAMs report a failure), flat timing (-1.040 ns setup), clock skew across the boundary (0.641 ns) and the summed IR drop (4.80%);
 - the top's die aspect (`floorplan_top`);
 - at a release, the partition's mutant score by the design's own bench alone (76.7%).
 
