@@ -25,6 +25,7 @@ Figures name their run records in `runs/` and the commit whose flow made them. T
 | outlines (frozen) | top about 1.6:1 | partition 1,652.16 x 1,098.72 um, top 3,424.80 x 2,557.80 um (1.34:1) | top aspect missed (`floorplan_top`) |
 | setup and hold, every mode, both corners, extracted | no violation | partition: `slack` passes in all four modes at both corners, setup 0.000 ns, hold 0.016 ns (sign-off, commit 3a05b44); top: setup -0.984 ns in func and capture (stepping latch into a partition's scan_in, 208 endpoints), hold -0.018 ns in func, -1.460 ns in shift (sign-off) | partition met; top open (`lyrebird_ceq:slack`) |
 | top global-route overflow | 0 | 0 | met |
+| utilization (cells without fill over free rows) | reported at each level | partition 44.9%, top 73.1% (routed, `scripts/own_clock.py`) | reported |
 | top detailed route | no marker | 0 markers after 15 iterations, with keep-outs at the partitions' pin fields (`runs/top_route_stall.rst`) | met |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, power 30.55 mW, cell area 608,807 um² (commit 3a05b44, `runs/carrier_signoff_pass.rst`) | met |
 | top sign-off | SIGNOFF PASS | fails antenna, crossings, electrical, slack, clocks, gatesim, ir, equiv, rtl, drc and record, power 150.73 mW; DRC 6 TopVia1 spacing markers over a retimer macro, record not written; LVS, mutants, power, placement, routing and the others pass | open |
