@@ -33,3 +33,10 @@ top_scan_latches,lyrebird_ceq,clock tree,-1.588,-136.982,-0.683,,,563620
 top_scan_latches,lyrebird_ceq,detailed route,,,,,1155,569781
 carrier_signoff_pass,ceq_carrier,signoff,0.000,0.000,0.016,0,0,608807
 top_signoff_first,lyrebird_ceq,signoff,-0.984,,-1.460,0,0,579970
+top_route_stall,lyrebird_ceq,detailed route (run 5 at iteration 4; stopped),,,,,1423,
+top_route_stall,lyrebird_ceq,global route (run 6),-0.095,-0.198,-0.022,0,,579541
+top_route_stall,lyrebird_ceq,detailed route (run 6),,,,,0,
+top_route_stall,lyrebird_ceq,repair round on extracted wires (stopped),-0.25,,-0.03,,318,
+top_route_stall,lyrebird_ceq,final (flow mode),-0.248,-1.730,-0.027,,0,579971
+carrier_signoff_pass,ceq_carrier,final,0.000,0.000,0.025,,0,608807
+own_checks_routed,both,own checks,-1.040,,-1.388,,,
