@@ -57,5 +57,7 @@ signoff: carrier-final top-final handoff
 	signoff run signoff/lyrebird_ceq.toml -j $(SIGNOFF_CORES) --out build/signoff/lyrebird_ceq || status=1; \
 	$(MAKE) --no-print-directory -k own-checks OWN_CARRIER_DB=build/ceq_carrier/final/final.odb \
 	    OWN_TOP_DB=build/lyrebird_ceq/final/final.odb \
+	    OWN_CARRIER_CHAINS=build/handoff/ceq_carrier/ceq_carrier_scan.txt \
+	    OWN_TOP_CHAINS=build/handoff/lyrebird_ceq/lyrebird_ceq_scan.txt \
 	    OWN_NETLISTS="build/handoff/lyrebird_ceq/lyrebird_ceq.v build/handoff/ceq_carrier/ceq_carrier.v" || status=1; \
 	exit $$status

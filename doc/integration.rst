@@ -33,11 +33,53 @@ The Makefile builds every view from the routed databases of both levels. Chip in
      - one file, mode chosen by ``MODE``: ``func``, ``shift``, ``capture``, ``mbist``, ``jtag``
      - one file, modes ``func``, ``shift``, ``capture``, ``mbist``
    * - pin order
-     - ``lyrebird_ceq_pins.txt``, every signal pin with its edge, layer and centre
+     - ``lyrebird_ceq_pins.txt``, every signal pin with its edge, layer, offset, centre and group
      - ``ceq_carrier_pins.txt``, the same for the 182 ports on the east edge
-   * - scan definition
-     - the 16 chains, their order and lengths
-     - the 16 segments
+   * - scan definitions
+     - ``lyrebird_ceq_scan.def`` and ``lyrebird_ceq_scan.txt``, the 16 chains with each partition's segment as one element
+     - ``ceq_carrier_scan.def`` and ``ceq_carrier_scan.txt``, the 16 segments
+
+The scan definitions are traced through the routed database from each ``scan_in[k]`` port to ``scan_out[k]``, so they show the chains as routed, after hop repair and every ECO. The hand-off stops if a chain breaks, forks, loops or holds an element whose clock reaches no port. The DEF file has one SCANCHAINS entry a chain, in a partition of its own, with a single ORDERED list from ``START PIN scan_in[k]`` to ``STOP PIN scan_out[k]``. The chains are routed, so no element may be moved, and every lockup latch stays behind the flop it follows. Every element carries its IN and OUT pins and its BITS, which is 0 for a latch and the segment's length for a partition instance. The table gives the same chains for people and scripts. It begins with the test settings of shift and capture, read from those modes' hand-off constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - shift
+     - 1
+     - 1
+     - ``clk`` at 40 ns from the tester, and at the top ``tck`` at 40 ns in phase with it
+   * - capture
+     - 0
+     - 1
+     - ``clk`` at 8.4771 ns
+
+Then each chain has a line ``chain k scan_in[k] scan_out[k] length elements``, where the length is in shift cycles, followed by one line an element:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - position
+     - from 1 at the scan input
+   * - kind
+     - ``flop``, ``lockup`` (a named lockup latch), ``stepping`` (a latch that bridges a long hop) or ``segment`` (a partition instance)
+   * - instance
+     - as in the netlist and the DEF
+   * - in, out
+     - the pins that the chain enters and leaves by, ``SCD`` and ``Q`` for a flop, ``D`` and ``Q`` for a latch
+   * - clock
+     - the port at the root of the element's clock pin
+   * - edge
+     - ``rising`` for a flop, ``low`` for a latch (transparent while its clock is low), the edge of its flops for a segment
+   * - bits
+     - shift cycles the element adds: 1, 0 for a latch, the segment's length
+
+Latches add no shift cycle, so a chain of the partition is 219 or 220 cycles long. At the top, chain 15 takes the TCK data registers between lockup latches on ``clk`` and ``tck``. The scan shift simulation takes its chains from these tables or from the stitching reports, and fails when a chain's length or the place of any element, partitions' elements included, differs from what the netlist shifts.
 
 The block uses every layer up to TopMetal2 over its whole area, so no chip signal may be routed across it.
 
@@ -62,12 +104,13 @@ Pins
 
 The block is 3,864.48 x 2,457.84 um. As floorplanned, the west pins stand at y 1,220.94 to 1,236.06 um and the east pins at y 1,153.74 to 1,167.18 um, on Metal3 and Metal5, and the south pins at x 1,922.88 to 1,941.12 um, on Metal2 and Metal4.
 
-The pin order of each level is a file of the hand-off, written from the routed database next to the LEF. It has a header line and then one line for each signal pin, with the edge, the pin name, the layer and the x and y of the pin's centre in um. The lines run edge by edge (east, north, south, west), and along each edge from its south or west end. Supply pins are not listed. For the partition the file begins::
+The pin order of each level is a file of the hand-off, written from the routed database next to the LEF. After two comment lines it has one line for each signal pin, with the edge, the pin name, the layer, the offset of the pin's centre along the edge from its south or west end, the x and y of the centre, all in um, and the pin's group. The lines run edge by edge (east, north, south, west), and along each edge from its south or west end. Supply pins are not listed. The groups are the port lists by which the level's floorplan script places the pins, each named after the prefix that most of its names share. The partition has ``scan``, ``clk``, ``chp``, ``smp``, ``cfg`` and ``bist``, and the top has ``in`` (west edge, with ``clk`` and ``rst_n``), ``out`` (east edge) and ``scan`` (south edge, with the TAP pins). For the partition the file begins::
 
-    # edge pin layer x_um y_um
-    east  test_mode        Metal3     1651.660    10.080
-    east  scan_en          Metal5     1651.660    11.340
-    east  scan_in[0]       Metal3     1651.660    12.600
+    # Generated by flow/scripts/handoff.tcl from the routed database of ceq_carrier, not to be edited.
+    # edge pin layer offset_um x_um y_um group
+    east  test_mode        Metal3    10.080  1651.660    10.080 scan
+    east  scan_en          Metal5    11.340  1651.660    11.340 scan
+    east  scan_in[0]       Metal3    12.600  1651.660    12.600 scan
 
 The partition's 182 ports stand on the southern part of its east edge, from 10.08 to 250.74 um, which faces the spine between the partitions in all four placements. The groups and the reasons for the order are given with the floorplan in *Lyrebird-CEQ physical design* (section "Partition floorplan").
 

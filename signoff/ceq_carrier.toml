@@ -87,3 +87,16 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["capture"]
 reason = "in capture test_mode bypasses the reset synchronizer, so the tester drives every reset pin from the port and holds it around the capture edge"
+
+# Hand-off scan definitions and pin order, as committed for chip integration
+[[rebuilt]]
+committed = "handoff/ceq_carrier_scan.def"
+built = "build/handoff/ceq_carrier/ceq_carrier_scan.def"
+
+[[rebuilt]]
+committed = "handoff/ceq_carrier_scan.txt"
+built = "build/handoff/ceq_carrier/ceq_carrier_scan.txt"
+
+[[rebuilt]]
+committed = "handoff/ceq_carrier_pins.txt"
+built = "build/handoff/ceq_carrier/ceq_carrier_pins.txt"

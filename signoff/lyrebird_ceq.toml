@@ -125,3 +125,16 @@ scheme = "other"
 from = ["scan_lockup_tck_leave_*"]
 to = ["scan_lockup_step*"]
 reason = "chain 15 leaves the TCK data registers through tck lockup latches into clk stepping latches. Bits move there only in shift, where the tester runs tck and clk in phase at 40 ns and shift mode times the path. In every other mode the chain ends at a scan flop's SCD pin, which scan_en = 0 deselects."
+
+# Hand-off scan definitions and pin order, as committed for chip integration
+[[rebuilt]]
+committed = "handoff/lyrebird_ceq_scan.def"
+built = "build/handoff/lyrebird_ceq/lyrebird_ceq_scan.def"
+
+[[rebuilt]]
+committed = "handoff/lyrebird_ceq_scan.txt"
+built = "build/handoff/lyrebird_ceq/lyrebird_ceq_scan.txt"
+
+[[rebuilt]]
+committed = "handoff/lyrebird_ceq_pins.txt"
+built = "build/handoff/lyrebird_ceq/lyrebird_ceq_pins.txt"

@@ -1,10 +1,11 @@
-// Scan shift through the 16 chains of a placed or routed netlist
+// Scan shift through the 16 chains of a placed or routed netlist, with every element probed
 `timescale 1ns / 1ps
 
 module shift_bench;
 
     // DUT is ceq_carrier or lyrebird_ceq, given by the run script
     parameter int CYCLES = 1600;
+    parameter int PROBE_CYCLES = 32;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b1;
@@ -63,5 +64,17 @@ module shift_bench;
             $finish(0);
         end
     end
+
+`ifdef PROBES
+    // Element outputs in the order of the scan definitions, sampled in the
+    // middle of the low phase, when every lockup and stepping latch is open
+    `include "probes.svh"
+
+    always @(negedge clk) begin
+        #10;
+        if (cycle >= CYCLES - PROBE_CYCLES)
+            $display("PROBE %0d %b", cycle - 1, probe);
+    end
+`endif
 
 endmodule
