@@ -363,32 +363,39 @@ Holding both resets together gives both effects.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b0001. There is no boundary register.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b0001 and selects IDCODE after ``trst_n`` and in Test-Logic-Reset. There is no boundary register. Every data register is shifted least significant bit first, through one shift register that is loaded in Capture-DR and has no reset of its own. The run bit and the TAP's copy of the MBIST status are held outside it and are reset by ``trst_n``.
 
-=============  =============  ==========  ====================================================
-instruction    code           DR length   function
-=============  =============  ==========  ====================================================
-IDCODE         0b0010         32          0x1CE040D3, selected in Test-Logic-Reset
-MBIST_CTRL     0b1000         1           run bit, captures its own value, updated in Update-DR
-MBIST_STATUS   0b1001         26          status below, capture only
-BYPASS         0b1111         1           also every other code
-=============  =============  ==========  ====================================================
+The two tables below are also read by the MBIST simulation, which takes its instruction codes, register lengths and field positions from them and compares the IDCODE and the status it reads with their values.
 
-MBIST_STATUS:
+.. csv-table:: Instructions and data registers
+   :file: tap_registers.csv
+   :header-rows: 1
 
-=============  ======================================================================
-bits           field
-=============  ======================================================================
-``[0]``        busy
-``[1]``        done: the last run finished and was not aborted
-``[2]``        fail: some macro failed in the last run
-``[20:3]``     fail map, one bit a macro
-``[25:21]``    first failing macro: the lowest index in the map, 31 when none
-=============  ======================================================================
+.. csv-table:: Data register fields
+   :file: tap_fields.csv
+   :header-rows: 1
 
-Macro indices are 4c + 0 and 4c + 1 for the two rings of carrier c, 4c + 2 and 4c + 3 for its two tap macros, and 16 and 17 for the two retimer macros.
+IDCODE and BYPASS have no reset, so their reset column gives the captured value. The IDCODE reads 0x1CE040D3 (version 1, part number 0xCE04, manufacturer field 0x069). MBIST_STATUS holds the status word that the MBIST controller last handed over to ``tck``, which is refreshed every few ``tck`` periods, so one capture always shows fields of one and the same word. Bits shifted into MBIST_STATUS are discarded.
+
+The macro index gives a macro's bit in ``fail_map`` and is the value of ``first_fail``.
+
+.. csv-table:: Macro indices
+   :file: mbist_macros.csv
+   :header-rows: 1
 
 MBIST
 -----
 
 A run starts on a rising edge of the run bit, synchronized to ``clk``. It clears the status, stops all carriers, empties the retimer and the despreader, and runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) over 512 addresses on every macro through its BIST port, in two groups: carriers 0 and 1 with the two retimer macros, then carriers 2 and 3. A collar skips addresses beyond its macro's depth. The run takes fewer than 10,400 cycles. While it runs, starts are refused and samples are dropped. When it ends, the partitions zero their taps again, and starts are refused for 100 more cycles. Clearing the run bit during a run aborts it. Setting it again starts a new run.
+
+A run is driven from the TAP as follows, starting in Test-Logic-Reset with ``rst_n`` released. An instruction scan goes from Run-Test/Idle with TMS 1, 1, 0, 0 to Shift-IR, shifts the 4 code bits with TMS 1 on the last, and returns with TMS 1, 0 through Update-IR. A data scan does the same with TMS 1, 0, 0 to Shift-DR.
+
+1. Hold TMS low for one ``tck`` cycle to reach Run-Test/Idle.
+2. Scan the MBIST_CTRL code 0b1000 into the instruction register.
+3. Scan 1 into MBIST_CTRL. The run bit is set in Update-DR, and the run starts a few cycles of ``clk`` later.
+4. Scan the MBIST_STATUS code 0b1001 into the instruction register.
+5. Repeat 26-bit data scans of MBIST_STATUS until ``done`` reads 1. At 25 MHz one scan takes about 1.2 us, and a run takes about 90 us.
+6. Take ``fail``, ``fail_map`` and ``first_fail`` from the last scan.
+7. Scan MBIST_CTRL back in and shift 0 to clear the run bit. This captures 1 and leaves the status of a finished run unchanged.
+
+For example, a run in which only the second tap macro of carrier 2 fails ends with ``done`` 1, ``fail`` 1, ``fail_map`` 0x00800 (bit 11) and ``first_fail`` 11.

@@ -3,8 +3,10 @@
 
 module mbist_bench;
 
-    localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
-    localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+    // Instruction codes, lengths and field positions, written by scripts/own_mbist.py
+    // from the TAP tables of the interface document
+    `include "tap_map.svh"
+
     localparam int CYCLE_LIMIT = 20000;
 
     logic        clk = 1'b0;
@@ -85,6 +87,13 @@ module mbist_bench;
     int          capture;
     int          update;
 
+    task automatic show_status(input string label, input logic [63:0] word);
+        $display("MBIST %s busy %b done %b fail %b map %b first %b", label,
+                 word[MBIST_STATUS_BUSY_LSB], word[MBIST_STATUS_DONE_LSB], word[MBIST_STATUS_FAIL_LSB],
+                 word[MBIST_STATUS_FAIL_MAP_MSB:MBIST_STATUS_FAIL_MAP_LSB],
+                 word[MBIST_STATUS_FIRST_FAIL_MSB:MBIST_STATUS_FIRST_FAIL_LSB]);
+    endtask
+
     initial begin
         #100;
         trst_n = 1'b1;
@@ -92,18 +101,34 @@ module mbist_bench;
         rst_n = 1'b1;
         repeat (200) @(posedge clk);
 
+        // IDCODE is selected after reset, and TMS low has moved the TAP to Run-Test/Idle
+        scan(1'b0, LENGTH_IDCODE, 64'd0, shifted, capture, update);
+        $display("MBIST IDCODE %b", shifted[LENGTH_IDCODE - 1:0]);
+
+        scan(1'b1, IR_LENGTH, IR_MBIST_STATUS, shifted, capture, update);
+        scan(1'b0, LENGTH_MBIST_STATUS, 64'd0, shifted, capture, update);
+        show_status("RESET", shifted);
+
         // Run bit up
-        scan(1'b1, 4, 64'(IR_MBIST_CTRL), shifted, capture, start);
-        scan(1'b0, 1, 64'd1, shifted, capture, start);
+        scan(1'b1, IR_LENGTH, IR_MBIST_CTRL, shifted, capture, start);
+        scan(1'b0, LENGTH_MBIST_CTRL, 64'd1 << MBIST_CTRL_RUN_LSB, shifted, capture, start);
 
         // Poll the status until done, or the limit
-        scan(1'b1, 4, 64'(IR_MBIST_STATUS), shifted, capture, update);
+        scan(1'b1, IR_LENGTH, IR_MBIST_STATUS, shifted, capture, update);
         shifted = 64'd0;
-        while (shifted[1] !== 1'b1 && cycle - start <= CYCLE_LIMIT)
-            scan(1'b0, 26, 64'd0, shifted, capture, update);
+        while (shifted[MBIST_STATUS_DONE_LSB] !== 1'b1 && cycle - start <= CYCLE_LIMIT)
+            scan(1'b0, LENGTH_MBIST_STATUS, 64'd0, shifted, capture, update);
+        show_status("STATUS", shifted);
+        $display("MBIST CYCLES %0d", capture - start);
 
-        $display("MBIST STATUS busy %b done %b fail %b map %b first %0d cycles %0d",
-                 shifted[0], shifted[1], shifted[2], shifted[20:3], shifted[25:21], capture - start);
+        // Run bit down, which leaves a finished run's status as it is
+        scan(1'b1, IR_LENGTH, IR_MBIST_CTRL, shifted, capture, update);
+        scan(1'b0, LENGTH_MBIST_CTRL, 64'd0, shifted, capture, update);
+        $display("MBIST RUN BIT %b", shifted[MBIST_CTRL_RUN_LSB]);
+        repeat (200) @(posedge clk);
+        scan(1'b1, IR_LENGTH, IR_MBIST_STATUS, shifted, capture, update);
+        scan(1'b0, LENGTH_MBIST_STATUS, 64'd0, shifted, capture, update);
+        show_status("CLEARED", shifted);
         $finish(0);
     end
 
