@@ -429,12 +429,14 @@ Global routing uses layer reductions of 0.2 on Metal2 and Metal3 and 0.1 above. 
 
 At the top, global routing takes 5% off every layer. The crowded cells are in the channel under the retimer pair, and with 15% off Metal2 and Metal3 they sent one input-stage net 2.2 mm round the south-east partition (-5.16 ns after repair). At 5% the trial's global route converged in 14 s and repair met setup. After the clock tree, setup repair at the top had strung 40 single-fanout ``rebuffer`` buffers in a row on a side load of ``u_despreader.carrier[1]``, so a stage of its own removes every chain of such buffers and repairs setup again without rebuffering (85 buffers on the trial placement, setup from -1.03 to -0.61 ns). The repair round on extracted wires is the scripted ECO on the routed database at both levels. It mends slew, capacitance and hold, not setup, so setup misses after routing stand as misses.
 
+The despreader's four accumulator rings clock late on purpose. Every chip, the engine adds its value into the entry that leaves each ring's tail and writes the sum into the ring's first entry, through one 25-bit adder shared by all four rings. That update from the engine's registers was the top's worst path (-0.608 ns at global route), while the paths from the rings to any other register had more than 1.3 ns to spare, and a path from one ring entry to another keeps its slack under any delay that all four rings share. After the tree, the rebuffer stage therefore puts ``sg13g2_buf_8`` buffers behind each ring's clock gate until the ring's 704 flops clock 0.6 ns (``RING_CLOCK_LAG``) after the register tree's mean at the slow corner. Six buffers per ring did it on a trial on the revision's placement, and the update read -0.09 ns at global route there. Hold repair in the same stage then pads the short paths into the rings, 186 buffers on that trial, most of them where a scan chain enters a ring from another register.
+
 ``tck`` has a small tree of its own in the spine. Its last ``tdo`` flop sits beside the pin, on a short branch, because the pin leaves 1.75 ns after the falling edge.
 
 Scan placement
 --------------
 
-The flops are swapped for scan flops at the floorplan stage, before the power grid, and every scan enable joins ``scan_en``. Every scan port gets a buffer beside its pin before global placement, so that the chains, which are stitched after global placement, still meet a port buffer at each end. Chains are stitched by placement after global placement, before repair, and a last pass after legalization mends any hop that legalization stretched past 140 um.
+The flops are swapped for scan flops at the floorplan stage, before the power grid, and every scan enable joins ``scan_en``. Every scan port gets a buffer beside its pin before global placement, so that the chains, which are stitched after global placement, still meet a port buffer at each end. Chains are stitched by placement after global placement, before repair, and a last pass after legalization mends any hop that legalization stretched past 140 um. At the top, each chain's first element is a stepping latch right behind the ``scan_in`` port buffer. Hold repair later puts delay cells between the port and that latch, and legalization spreads them round the port field. On an earlier routed top the first hop ran through them for up to 222 um, and the latch keeps that detour out of the hop that follows.
 
 Hops are planned at 125 um at most. Where no flop lies within that reach, the chain gets stepping latches (``sg13g2_dllrq_1`` on ``clk``, named ``scan_lockup_*`` like the lockup latches), evenly spaced along the hop. A latch is open while its clock is low, so a bit passes any number of them in the same low phase and they add no shift cycle. Up to four latches within 20 um share one tie cell for their resets. A straight hop that would cross a macro (grown by 5 um) is replaced by one that turns a corner beside it, so that no latch is planned where legalization would push it far off.
 
@@ -512,7 +514,7 @@ Each stage reads the previous stage's database and writes its own under ``build/
      - register tree with ``sg13g2_buf_4`` leaves, SRAM early branch, SDC read again with the tree built, setup and hold repair at both corners; at the top the partitions' clock pins are balanced with their views' insertion delay
    * - rebuffer chains
      - ``top-unchain``
-     - chains of single-fanout ``rebuffer`` buffers removed, then setup repair without rebuffering and hold repair
+     - chains of single-fanout ``rebuffer`` buffers removed, the despreader rings' clocks delayed, then setup repair without rebuffering and hold repair
    * - global route
      - ``carrier-groute``, ``top-groute``
      - at the top a diode beside every partition pin and every gate a partition drives, then congestion, repair on global-route parasitics and antenna repair

@@ -92,6 +92,9 @@ export CTS_SINK_BUF = sg13g2_buf_4
 export SRAM_CLOCK_LEAD = 0.5
 export SRAM_CLOCK_BUF = sg13g2_buf_8
 export SRAM_CLOCK_REACH = 400
+# The despreader rings clock late by RING_CLOCK_LAG (useful skew, after the tree)
+export RING_CLOCK_LAG = 0.6
+export RING_CLOCK_BUF = sg13g2_buf_8
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.03
 

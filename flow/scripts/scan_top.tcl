@@ -335,8 +335,13 @@ proc stitch_top {block report} {
             }
         }
 
+        # Hold repair puts delay cells between scan_in and the first element,
+        # and legalization spreads them round the port field (the first hop
+        # was 222 um on a routed top). A stepping latch right behind the port
+        # buffer keeps that detour out of the next hop.
         lassign [port_reach $block "scan_in\[$k\]"] buffer pin wire
         set walk [walk_start [$pin getNet] [centre $pin] $wire]
+        walk_latch $block walk scan_lockup_${k}_port [centre $pin] $clock
         foreach leg {0 1 2 3} partition [list $south_west $north_west $north_east $south_east] {
             walk_items $block walk [lindex $items $leg] $clock $tck_clock
             walk_latch $block walk scan_lockup_${k}_[lindex $names_by_leg $leg] \

@@ -1,4 +1,4 @@
-# Rebuffer chains taken out after the clock tree's setup repair, then setup and hold repaired again
+# Rebuffer chains taken out and the despreader rings' clocks delayed after the tree, then setup and hold repaired again
 
 source flow/scripts/common.tcl
 
@@ -40,6 +40,62 @@ puts "rebuffer chains: [llength $names] buffers"
 if {[llength $names] > 0} {
     remove_buffers {*}$names
 }
+
+# Despreader ring clocks
+# The engine's update of each ring's first entry runs through the shared
+# 25-bit adder and missed setup by 0.6 ns at global route, while the paths
+# from the rings to other registers had over 1 ns to spare and ring-to-ring
+# paths keep their slack under any common delay. Buffers behind each ring's
+# clock gate make its flops clock RING_CLOCK_LAG after the register tree's
+# mean. Hold repair below then pads the short paths into the rings.
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+set target [expr {[mean_clock_arrival clk slow] + $::env(RING_CLOCK_LAG)}]
+set lag_cell [[ord::get_db] findMaster $::env(RING_CLOCK_BUF)]
+for {set ring 0} {$ring < 4} {incr ring} {
+    set gate [$block findInst "u_despreader.gen_ring\\\[$ring\\\].u_gate.u_gate"]
+    if {$gate eq "NULL"} {
+        error "no clock gate for despreader ring $ring"
+    }
+    set output [$gate findITerm GCLK]
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[string first "u_despreader.gen_ring\\\[$ring\\\].entry" [$inst getName]] == 0
+            && [$inst findITerm CLK] ne "NULL"} {
+            lappend pins [get_pins [$inst getName]/CLK]
+        }
+    }
+    if {[llength $pins] != 704} {
+        error "despreader ring $ring has [llength $pins] flops, not 704"
+    }
+    lassign [$output getAvgXY] -> x y
+    set added 0
+    while {[set arrival [mean_arrival $pins]] < $target} {
+        if {$added == 12} {
+            error [format "despreader ring %d clocks at %.3f ns after 12 buffers, target %.3f ns" $ring $arrival $target]
+        }
+        set name ring_clock_lag${ring}_$added
+        set buffer [odb::dbInst_create $block $lag_cell $name]
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        set tree [$output getNet]
+        $output disconnect
+        $output connect $net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $tree
+        incr added
+        estimate_parasitics -placement
+    }
+    puts [format "despreader ring %d: %d buffers, flops clock at %.3f ns against %.3f ns" $ring $added $arrival $target]
+}
+global_connect
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
     -sequence "unbuffer,sizeup,swap,clone,split"
