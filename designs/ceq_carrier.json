@@ -65,6 +65,7 @@
       "+test=clash",
       "+test=restart",
       "+test=jtag",
+      "+test=mbist_abort",
       "+test=reset_min +seed=1"
     ],
     "timescale": "1ns/1ps",

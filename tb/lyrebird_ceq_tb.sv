@@ -867,6 +867,95 @@ module lyrebird_ceq_tb;
     repeat (100) next_cycle();
   endtask
 
+  // Start a carrier and feed it random samples, two a chip, then stop it. The chips
+  // stay below the first filter period, so no soft symbol is due.
+  task automatic run_carrier(input int carrier, input logic [9:0] anchor_chip, input int chips);
+    send_packet(packet(OP_COMMAND, {1'b0, 2'(carrier)}, 7'd0, {8'd0, 2'd1, anchor_chip}));
+    repeat (20) next_cycle();
+    for (int i = 0; i < 2 * chips; i++) begin
+      in_valid = 1'b1;
+      in_carrier = 2'(carrier);
+      in_data = $urandom();
+      repeat (CHIP_CYCLES / 2) next_cycle();
+    end
+    send_packet(packet(OP_COMMAND, {1'b0, 2'(carrier)}, 7'd0, {8'd0, 2'd2, 10'd0}));
+  endtask
+
+  task automatic wait_cycle(input int edge_number);
+    @(negedge clk);
+    while (cycle < edge_number) next_cycle();
+  endtask
+
+  // STATUS of every carrier: stopped, not zeroing, tap set 0, four lanes
+  task automatic read_carrier_status(input string when);
+    $display("carrier STATUS reads %s", when);
+    for (int c = 0; c < 4; c++) begin
+      read_register(3'(c), 7'h08, 20'h40);
+      repeat (3) next_cycle();
+    end
+  endtask
+
+  // MBIST runs aborted by the run bit in group 0, each followed by training traffic on
+  // carrier 0 that moves the ring read data away from the March background. The next
+  // run must still find every macro good, so its status shows no fail while busy and at
+  // the end. Carrier STATUS is read in group 0 of every run, where no tap set is zeroed.
+  localparam int ABORT_ROUNDS = 4;
+  localparam int ABORT_DELAYS [ABORT_ROUNDS] = '{1501, 2213, 3432, 2737};
+
+  task automatic run_mbist_abort();
+    int   run_bit_cycle;
+    logic [63:0] shifted;
+    logic [25:0] status;
+    int   polls;
+
+    watchdog_cycles = 100000;
+    power_on_reset();
+    repeat (2) next_cycle();
+    outputs_checked = 1'b1;
+    directed_checked = 1'b1;
+    load_ir(IR_MBIST_CTRL);
+
+    for (int round = 0; round < ABORT_ROUNDS; round++) begin
+      shift_run_bit($sformatf("to start run %0d", round), 1'b1, 1'b0);
+      run_bit_cycle = tap.update_cycle;
+      wait_cycle(run_bit_cycle + 600);
+      read_carrier_status($sformatf("in group 0 of run %0d", round));
+      load_ir(IR_MBIST_STATUS);
+      expect_status($sformatf("while run %0d is busy", round), STATUS_BUSY);
+      load_ir(IR_MBIST_CTRL);
+      wait_cycle(run_bit_cycle + ABORT_DELAYS[round]);
+      shift_run_bit($sformatf("to abort run %0d", round), 1'b0, 1'b1);
+      $display("run %0d aborted by an update %0d cycles after the one that started it", round,
+               tap.update_cycle - run_bit_cycle);
+      load_ir(IR_MBIST_STATUS);
+      expect_status($sformatf("after run %0d was aborted", round), STATUS_IDLE);
+      load_ir(IR_MBIST_CTRL);
+      repeat (200) next_cycle();
+      run_carrier(0, 10'd440, 150);
+      repeat (200) next_cycle();
+    end
+
+    // A last run to its end
+    shift_run_bit("to start the last run", 1'b1, 1'b0);
+    run_bit_cycle = tap.update_cycle;
+    wait_cycle(run_bit_cycle + 600);
+    read_carrier_status("in group 0 of the last run");
+    load_ir(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      tap.scan_dr(26, 64'd0, shifted);
+      status = shifted[25:0];
+      if (status[0]) expect_tap("MBIST_STATUS while the last run is busy", 64'(status), 64'(STATUS_BUSY));
+      polls++;
+      if (polls > 100) stop("the last MBIST run never ended");
+    end while (!status[1]);
+    expect_tap("MBIST_STATUS at the end of the last run", 64'(status), 64'(STATUS_DONE));
+    load_ir(IR_MBIST_CTRL);
+    shift_run_bit("after the last run", 1'b0, 1'b1);
+
+    repeat (200) next_cycle();
+  endtask
+
   // Random traffic: samples on every carrier and packets of every kind, starts included
   task automatic random_input_traffic(input int cycles);
     logic [2:0]  unit;
@@ -1095,6 +1184,7 @@ module lyrebird_ceq_tb;
     case (test_name)
       "jtag": run_jtag();
       "reset_min": run_reset_min();
+      "mbist_abort": run_mbist_abort();
       default: run_vectors(test_name);
     endcase
 
