@@ -81,6 +81,33 @@ puts "SRAM outputs: $index buffered"
 # 0.595 ns limit at sign-off.
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+
+# Latch inputs left by hold repair
+# A latch that borrows shows a setup slack of exactly zero at its D pin, so
+# repair_timing leaves the hold misses there (RSZ-0064), as it did on the
+# partition's stepping latches right behind scan_in (-0.084 ns). Each such
+# pin gets a delay cell in front of it, once a round.
+set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0]
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 500 -slack_max $::env(HOLD_MARGIN)] {
+        set pin [get_property $path endpoint]
+        set cell [get_cells -of_objects $pin]
+        if {[string match sg13g2_dllrq* [get_property $cell ref_name]] && [get_property $pin lib_pin_name] eq "D"} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    if {[llength $pins] == 0} break
+    foreach name [lsort -unique $pins] {
+        set pin [get_pins $name]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+        insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name latch_hold$added \
+            -net_name latch_hold$added -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr added
+    }
+}
+puts "latch hold: $added delay cells"
 detailed_placement
 check_placement -verbose
 
