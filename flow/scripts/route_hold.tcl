@@ -1,4 +1,4 @@
-# Buffers and repairs on extracted parasitics of the routed partition, then the touched nets routed again
+# Buffers, setup and hold repair on extracted parasitics of a routed level, then the touched nets routed again
 
 source flow/scripts/common.tcl
 
@@ -80,6 +80,13 @@ puts "SRAM outputs: $index buffered"
 # each limit: with none, one SRAM address pin read 0.631 ns against its
 # 0.595 ns limit at sign-off.
 repair_design -slew_margin 15 -cap_margin 15
+
+# Setup on extracted wires
+# Detailed routing detours long nets round the top's macros and partitions,
+# and on a routed top the output stage's read of the packet handler, 1.4 mm
+# away, lost 0.77 ns against its global-route estimate. Setup is repaired
+# here once more, ahead of hold, so that both share one incremental route.
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 
 # Latch inputs left by hold repair
