@@ -107,7 +107,10 @@ export HOLD_MARGIN = 0.03
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.05
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_ITERATIONS = 5
-export ANTENNA_MARGIN = 10
+# Each repair keeps 30% off the ratio, because every later round costs the top
+# another incremental route, and a margin of 10 left four nets over the ratio
+# after the repair round's reroute
+export ANTENNA_MARGIN = 30
 
 # Detailed route
 export DETAILED_ROUTE_END_ITERATION = 64
