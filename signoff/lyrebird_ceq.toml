@@ -120,12 +120,6 @@ from = ["u_carrier*.chp_rdata[16]", "u_carrier*.chp_rdata[17]", "u_carrier*.chp_
 to = ["u_packet_handler.queue_value"]
 reason = "the partition ties chp_rdata[19:16] low because no carrier register is wider than 16 bits, and its Liberty view gives a constant pin no clock arc. The lower 16 bits leave port registers on clk and are timed."
 
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_tck_leave_*"]
-to = ["scan_lockup_step*"]
-reason = "chain 15 leaves the TCK data registers through tck lockup latches into clk stepping latches. Bits move there only in shift, where the tester runs tck and clk in phase at 40 ns and shift mode times the path. In every other mode the chain ends at a scan flop's SCD pin, which scan_en = 0 deselects."
-
 # Hand-off scan definitions and pin order, as committed for chip integration
 [[rebuilt]]
 committed = "handoff/lyrebird_ceq_scan.def"
