@@ -4,16 +4,16 @@ ceq_carrier,bench_nlms_passes,2
 ceq_carrier,bench_output_cycles,32
 ceq_carrier,bench_peak_end_ns,308883
 ceq_carrier,bench_peak_start_ns,172049
-ceq_carrier,cell_area_um2,612946
+ceq_carrier,cell_area_um2,613211
 ceq_carrier,core_area_um2,1.80276e+06
 ceq_carrier,die_area_um2,1.81526e+06
-ceq_carrier,excepted_endpoints,2312
-ceq_carrier,exceptions,8
-ceq_carrier,hold_slack_ns,-0.064868
+ceq_carrier,excepted_endpoints,2360
+ceq_carrier,exceptions,9
+ceq_carrier,hold_slack_ns,0.018483
 ceq_carrier,max_delays_ns,4
 ceq_carrier,period_ns,8.4771
-ceq_carrier,power_mw,50.2446
-ceq_carrier,setup_slack_ns,-0.377248
+ceq_carrier,power_mw,50.2493
+ceq_carrier,setup_slack_ns,0
 ceq_carrier,synth_cells,47613
-ceq_carrier,timed_endpoints,33566
-ceq_carrier,wire_length_um,1.80089e+06
+ceq_carrier,timed_endpoints,33518
+ceq_carrier,wire_length_um,1.80137e+06
