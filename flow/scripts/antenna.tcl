@@ -14,14 +14,32 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Net names
+# A net that shares its name with an instance, such as each ring clock lag
+# buffer and the net it is fed from, reads in SPEF as that instance's pin, so
+# its parasitics are lost (STA-1652 on every node of the 24 lag nets). Such
+# nets get a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "nets renamed: $renamed"
+
 # Extracted wires
 # The repair round's antenna diodes come after its slew and capacitance
 # repair, and on a routed top they left two retimer data pins at three times
 # their slew limit and two drivers over 300 fF, besides four nets over the
 # antenna ratio. Extraction runs in a session of its own, as in the repair
-# round.
+# round, on a copy with the new net names.
 set ::env(SPEF) $reports/7_antenna.spef
+set input $::env(INPUT)
+set ::env(INPUT) $reports/7_antenna_named.odb
+write_db $::env(INPUT)
 exec openroad -exit -no_init -threads 1 flow/scripts/extract.tcl >@ stdout 2>@ stderr
+set ::env(INPUT) $input
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF)
 }
