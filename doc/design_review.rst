@@ -229,3 +229,43 @@ The floorplan revision was then reviewed in turn. F-01 to F-05 are the faults th
      - medium
      - The outline stands in the floorplan script as numbers (core 1,650.24 x 1,096.20 um, die 1,652.16 x 1,098.72 um), and the utilization is only reported. The partition's limits hold the die to at most 1,815,300 um², and the floorplan check holds the starting utilization within 0.01 of 0.52, so a netlist that has outgrown the outline fails instead of growing the die.
      - the floorplan check of die area and starting utilization, 1,815,261 um² and 0.523 on the revised placed partition, which fails on a copy 0.48 um wider
+
+Closure round
+-------------
+
+The trials of the closure round (run record "Closure round: partition slack, the top's ring update, repair and antenna rounds") found C-01 to C-05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C-01
+     - Hold repair on extracted wires left the partition's stepping latches behind ``scan_in`` at -0.084 ns with RSZ-0064, although the flow no longer timed their setup. A borrowing latch reads exactly zero setup slack at its D pin, and the repairer treats any delay there as a loss.
+     - high
+     - The repair round puts a delay cell in front of each latch D pin that still misses hold, once a round (28 cells, +0.064 ns).
+     - the partition's sign-off slack check, hold +0.018 ns in every mode
+   * - C-02
+     - The repair round repaired no setup, and detailed routing cost the top's long nets up to 0.77 ns against their global-route estimates, so sign-off read -1.300 ns on the output stage and -0.347 ns reset recovery in the test modes.
+     - high
+     - Setup repair on extracted wires runs ahead of hold in the same incremental route.
+     - the top's final report, 0.000 ns setup in the flow's own mode
+   * - C-03
+     - The repair round's antenna diodes come after its slew and capacitance repair, and left two retimer data pins at three times their slew limit and four nets over the antenna ratio.
+     - medium
+     - A top stage after the repair round adds diodes first, then repairs slew and capacitance with them in place, and routes up to two more antenna rounds.
+     - the top's sign-off antenna and electrical checks
+   * - C-04
+     - Each ring clock lag buffer had the name of the net it is fed from, so SPEF readers took the net's nodes for the buffer's pins and dropped their parasitics (STA-1652 on all 24 nets).
+     - medium
+     - The top's antenna stage gives any net that shares an instance's name a suffix before extraction.
+     - the hand-off session's log, with no STA-1652 warning on the final SPEF
+   * - C-05
+     - Legalization after the repair round's edits moves neighbours of every new cell, so 840 nets of a trial top were routed again, and in the channel under the retimer pair the incremental route sent some far round (one net from 358 um to 1,602 um of wire, -3.00 ns).
+     - high
+     - Not fixed in the flow yet. A trial that held unchanged cells ``LOCKED`` around that legalization routed 277 nets again and ended at -0.427 ns. The built top of this round routed its 887 nets again without such a detour.
+     - none yet

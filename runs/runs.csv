@@ -58,3 +58,13 @@ floorplan_revision,lyrebird_ceq,rebuffer chains removed,-0.510,-1.970,0.030,,,
 floorplan_revision,lyrebird_ceq,global route,-0.608,-2.841,0.034,0,,573363
 floorplan_revision,lyrebird_ceq,detailed route (first route),,,,,0,
 floorplan_revision,lyrebird_ceq,detailed route (after antenna round; stopped),,,,,32,
+closure_round,ceq_carrier,final (repair round with latch delay cells),-0.083,-0.083,0.020,,0,613211
+closure_round,lyrebird_ceq,rings delayed (trial on the revision's clock tree),-0.030,-0.090,0.020,,,
+closure_round,lyrebird_ceq,global route (trial on the revision's clock tree),-0.189,-0.757,0.032,0,,575916
+closure_round,lyrebird_ceq,final (trial with setup repair and the antenna stage),-2.076,-3.971,0.017,,0,576197
+closure_round,lyrebird_ceq,final (trial with unchanged cells locked in the repair round),-0.427,-0.508,0.028,,0,575814
+closure_round,lyrebird_ceq,place,-0.252,-0.252,-0.513,,,518659
+closure_round,lyrebird_ceq,clock tree,-0.366,-1.333,0.031,,,558525
+closure_round,lyrebird_ceq,global route,-0.120,-0.250,0.031,0,,567073
+closure_round,lyrebird_ceq,detailed route,,,,,0,
+closure_round,lyrebird_ceq,final,0.000,0.000,0.020,,0,571411
