@@ -15,7 +15,14 @@ The SDC fix of commit 9a9e132 was not enough on its own. With the flow's setup c
     latch hold: 28 delay cells
     hold repair route: 0 markers
 
-The first sign-off run on this layout (``--record``) ended ``SIGNOFF FAIL ceq_carrier: 29 passed; failed: slack``, and the one failing item was the pending row itself: ``nothing fails under the pending row ceq_carrier:slack: remove the row``. The row went, and a second full run was started on the same layout.
+The first sign-off run on this layout (``--record``) ended ``SIGNOFF FAIL ceq_carrier: 29 passed; failed: slack``, and the one failing item was the pending row itself: ``nothing fails under the pending row ceq_carrier:slack: remove the row``. The row went, and a second full run on the same layout (``signoff run signoff/ceq_carrier.toml -j 4 --record``, from a clean checkout of commit 9c52fba) ended
+
+::
+
+    SIGNOFF PASS ceq_carrier: 30 passed; not applicable: frozen, levels, faults, record
+    figures: power_mw=50.249 setup_slack_ns=0 hold_slack_ns=0.018483 ir_drop_pct=0.12325
+
+The worst setup slack reads exactly 0.000 ns, in func, capture and mbist on ``scan_lockup_step80`` to ``scan_lockup_step81`` and in shift on ``scan_in[5]`` to ``scan_lockup_step19``. Both endpoints are stepping latches, open while ``clk`` is low. Data that reaches such a latch while it is open borrows time from the path that leaves it, and the timer reports the borrowing latch's D pin at exactly zero slack and charges the borrowed time to the next stage, which meets. Of the flop endpoints that the reports list, the worst is +0.106 ns (reset recovery of ``u_mbist_collar.macro_bist_addr[1]`` from ``rst_n`` in shift and capture).
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +97,26 @@ Own checks on the routed levels
 - MBIST on the hand-off netlists: clean run done in 10,445 cycles, faulty run names macro 11. Passes.
 - Scan hops: the partition's longest hop is 149 um. At the top the first hops are now under the limit, and every chain's last hop, from ``scan_tail`` through the hold cells in front of ``scan_out`` to the pin, is over it (up to 348 um). Fails (row ``scan_hops``).
 - Clock tree: at the slow corner the top's 725 port flops and the partitions' 490 port registers span 0.422 ns against 0.30 ns (0.641 ns on the first-pass layout), and the partition's skew among its flops is 0.317 ns against 0.30 ns. The fast corner passes both. Fails (row ``clock_tree``).
+
+Top sign-off
+------------
+
+``signoff run signoff/lyrebird_ceq.toml -j 6 --record`` ran from a clean checkout of commit 980b339 on the routed top of commit 953a618's flow. Before it, the top's pending rows from the first-pass layout were taken out, so that every check judges this layout. Its results, check by check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -0.630 ns at the slow corner in func, capture, mbist and jtag on 5 endpoints (``u_input_stage.smp_stop[3]`` to ``u_retimer.release_word[29]``, ``packet_data[22]`` to ``u_packet_handler.queue_value``, ``u_despreader.carrier[1]`` to ``look_sign``); hold -0.025 ns at the slow corner from ``scan_tail_5`` to ``scan_out[5]``; the fast corner meets both
+   * - electrical
+     - 6 retimer SRAM input pins over their slew limit at the slow corner (``A_DIN[16]`` 2.300 ns against 0.595 ns, ``A_WEN`` 0.879 ns); no capacitance or fanout miss
+   * - clocks
+     - port skew 0.514 ns against 0.5 ns (``scan_tail_5``), every other item passes
+   * - lvs, levels
+     - the partition's sign-off folder was being rewritten by its second run, so LVS found nothing showing the partition clean; a run of only these two checks after the partition's run (``--only lvs,levels``) passed both
+   * - antenna, crossings, equiv, rtl, gatesim, power, ir, bench, coverage, mutants, sdc, constrained, exceptions, grid, routing, placement, structure, macros, rebuilt
+     - pass; IR 0.30% (VDD) and 0.31% (VSS) at the peak window against 1.35%
+
+The flow's own final report, on nominal extraction at both corners, read 0.000 ns setup. Sign-off times the slow corner at 1.12 times the extraction rules' nominal capacitance, and the five missing endpoints all sit on nets that cross the band, so the repair round must time the slow corner as sign-off does. The SRAM pins' slew limits come only from the SRAM's view, which the driver-side repair does not check. ``scan_tail_5`` stands on a short clock branch 0.514 ns ahead of the port registers' mean, and the same early clock costs the hold at its port.
