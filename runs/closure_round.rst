@@ -101,7 +101,7 @@ Own checks on the routed levels
 Top sign-off
 ------------
 
-``signoff run signoff/lyrebird_ceq.toml -j 6 --record`` ran from a clean checkout of commit 980b339 on the routed top of commit 953a618's flow. Before it, the top's pending rows from the first-pass layout were taken out, so that every check judges this layout. Its results, check by check:
+``signoff run signoff/lyrebird_ceq.toml -j 6 --record`` ran from a clean checkout of commit 980b339 on the routed top of commit 953a618's flow. Before it, the top's pending rows from the first-pass layout were taken out, so that every check judges this layout. It was still in DRC (four rule decks running for 70 minutes, none finished) when this record was written, so its verdict line and its ``runs/signoff.csv`` row are missing. The results of the checks that had ended, read from its log and its timing reports:
 
 .. list-table::
    :header-rows: 1
@@ -119,4 +119,4 @@ Top sign-off
    * - antenna, crossings, equiv, rtl, gatesim, power, ir, bench, coverage, mutants, sdc, constrained, exceptions, grid, routing, placement, structure, macros, rebuilt
      - pass; IR 0.30% (VDD) and 0.31% (VSS) at the peak window against 1.35%
 
-The flow's own final report, on nominal extraction at both corners, read 0.000 ns setup. Sign-off times the slow corner at 1.12 times the extraction rules' nominal capacitance, and the five missing endpoints all sit on nets that cross the band, so the repair round must time the slow corner as sign-off does. The SRAM pins' slew limits come only from the SRAM's view, which the driver-side repair does not check. ``scan_tail_5`` stands on a short clock branch 0.514 ns ahead of the port registers' mean, and the same early clock costs the hold at its port.
+The flow's own final report, on nominal extraction at both corners, read 0.000 ns setup. Sign-off times the slow corner at 1.12 times the extraction rules' nominal capacitance, and the worst of the five missing endpoints runs from the input stage in the band's west half to the retimer in its east half, so the repair round must time the slow corner as sign-off does. The SRAM pins' slew limits come only from the SRAM's view, which the driver-side repair does not check. ``scan_tail_5`` stands on a short clock branch 0.514 ns ahead of the port registers' mean, and the same early clock costs the hold at its port.

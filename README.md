@@ -2,10 +2,10 @@
 
 Lyrebird-CEQ is the four-carrier chip equalizer of an EV-DO Rev B forward link, in IHP SG13G2 at 117.9648 MHz (96 cycles per chip). It sits between the digital front end and the turbo decoder. Each carrier has its own hardened partition, `ceq_carrier`, which keeps one half-slot of half-chip samples from two antennas, trains a 128-tap fractionally spaced NLMS equalizer on every 96-chip pilot burst and filters the chips that follow. The top level, `lyrebird_ceq`, places the partition four times, descrambles and despreads the equalized chips into soft symbols, releases every soft symbol exactly 49,152 cycles after its reference sample, and holds the configuration packet handler, the MBIST controller and an IEEE 1149.1 TAP.
 
-The design is **not signed off**. The RTL is frozen (doc/plan.rst, section "RTL freeze"). This pass closed the partition's scan-path misses and built the top on the revised floorplan with four timing and routing fixes found on trials (run record `runs/closure_round.rst`). The partition's layout comes from the flow of commit ecb782d and the top's from the flow of commit 953a618, and the figures below come from those layouts' sign-off runs (`build/signoff/ceq_carrier`, `build/signoff/lyrebird_ceq`, both recorded in `runs/signoff.csv`) and the own checks on them.
+The design is **not signed off**. The RTL is frozen (doc/plan.rst, section "RTL freeze"). This pass closed the partition's scan-path misses and built the top on the revised floorplan with four timing and routing fixes found on trials (run record `runs/closure_round.rst`). The partition's layout comes from the flow of commit ecb782d and the top's from the flow of commit 953a618, and the figures below come from those layouts' sign-off runs (`build/signoff/ceq_carrier`, recorded in `runs/signoff.csv`, and `build/signoff/lyrebird_ceq`, not yet finished) and the own checks on them.
 
 - The partition `ceq_carrier` meets setup and hold in every mode and corner. Its first sign-off run on this layout ended `SIGNOFF FAIL ceq_carrier: 29 passed; failed: slack`, where the one failing item was the stale pending row (`nothing fails under the pending row ceq_carrier:slack: remove the row`). The row went, and the second full run is given below.
-- The top `lyrebird_ceq` is routed to GDS with no router marker and no antenna violation. Its sign-off passes slack, electrical, antenna, DRC, IR, power, gate-level runs, equivalence, RTL match and crossings, and fails on one clock item (a port register's clock 0.514 ns from the port registers' mean against 0.5 ns) and on the checks that read the partition's sign-off run while that run was being repeated.
+- The top `lyrebird_ceq` is routed to GDS with no router marker and no antenna violation. Its sign-off run on this layout passes antenna, IR, power, gate-level runs, equivalence, RTL match, crossings and the constraint checks, and fails slack (-0.630 ns setup and -0.025 ns hold at the slow corner), electrical (six retimer SRAM input pins over their slew limit) and clocks (one port register 0.514 ns from the port registers' mean against 0.5 ns). LVS and levels, which read the partition's sign-off folder while the partition's second run was rewriting it, pass in a run of their own. The full run was still in DRC when this README was written, so its verdict line and its row in `runs/signoff.csv` are not there yet.
 
 ![Routed top level: four partitions round the band and the full-height spine](runs/lyrebird_ceq_routed.png)
 
@@ -26,15 +26,15 @@ Figures name their run records in `runs/` and the commit whose flow made them: t
 | top outline | about 1.6:1, at most 9,500,000 um² | 3,864.48 x 2,457.84 um, 1.572:1, 9,498,274 um² | met |
 | setup and hold, every mode, both corners, extracted | no violation | partition: setup 0.000 ns (latch time borrowing), hold +0.018 ns; top: setup -0.630 ns at the slow corner on 5 endpoints of long band nets (the flow's own report, on nominal extraction at both corners, read 0.000 ns), hold -0.025 ns at the slow corner from `scan_tail_5` to `scan_out[5]` | partition met; top open (`lyrebird_ceq:slack`) |
 | top global-route overflow | 0 | 0 (5% reduction on every layer) | met |
-| power at the peak (all four carriers training) | reported | partition 50.25 mW, top TOP_POWER mW, in the window the workload run prints (172,049 to 308,883 ns) | reported |
-| static IR drop | 0.25% in the partition, 1.35% from the taps, 2% summed at 1.25 x peak | partition 0.123% (VDD) and 0.103% (VSS); top 0.30% (VDD) and 0.31% (VSS) from its taps; summed IR_SUM | IR_STATE |
+| power at the peak (all four carriers training) | reported | partition 50.25 mW (the top's power check passes, and its figure is written when the run ends), in the window the workload run prints (172,049 to 308,883 ns) | reported |
+| static IR drop | 0.25% in the partition, 1.35% from the taps, 2% summed at 1.25 x peak | partition 0.123% (VDD) and 0.103% (VSS); top 0.30% (VDD) and 0.31% (VSS) from its taps; summed not run, because the own check reads the top's finished report (the two drops add to 0.43% at the peak and 0.54% at 1.25 times it, by hand) | partition and top met; sum open (`ir_sum`) |
 | hold buffers | under 10% of cell area | partition 0.60% (227 buffers), top 1.84% (637 buffers), on the routed levels | met |
 | scan chains | 16, within 5% | 16 segments of 219 or 220 bits per partition; top chains of 1,211 to 1,216 flops with their segments (spread 0.4%) | met |
 | scan hops | at most 150 um, pins included | partition 149 um; top: every chain's last hop, through the hold cells in front of `scan_out`, is over the limit (up to 348 um) | top open (`scan_hops`) |
 | clock tree skew (own check) | 0.30 ns | top port flops against partition port registers 0.422 ns (slow), 0.265 ns (fast); partition flops 0.317 ns (slow), 0.141 ns (fast) | open (`clock_tree`) |
 | flat timing (own check) | no violation | setup -0.007 ns (slow, a partition port register into the descrambler), hold -0.027 ns (fast, inside one level), and 512 scan_in paths to stepping latches at 0.000 ns | open (`flat_timing`) |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (second run on the layout of commit ecb782d's flow, from a clean checkout of commit 9c52fba); setup 0.000 ns (latch time borrowing), hold +0.018 ns, power 50.25 mW, cell area 613,211 um², IR 0.123%, DRC and LVS clean | signed off |
-| top sign-off | SIGNOFF PASS | TOP_VERDICT | open |
+| top sign-off | SIGNOFF PASS | not yet given: the run was in DRC when these figures were taken; slack, electrical and clocks fail, LVS and levels pass in a run of their own, every other check passes | open |
 | MBIST | March C- on 18 macros within 20,000 cycles on routed netlists | clean run done in 10,445 cycles on the hand-off netlists of both levels, and the faulty-macro run names macro 11 (`scripts/own_mbist.py`) | met |
 | scan shift on the routed netlists | every chain shifts | every chain of both levels returns its pattern after exactly its length, with every element in the place that the hand-off scan table gives it (routed databases, `scripts/own_shift.py`) | met |
 | mutants | 26 of 30 and 14 of 20 | partition 93.3% (28 of 30) with its own bench, 83.3% (25 of 30) by the design's bench alone, which binds at a release; control 90% | met; at a release open |
@@ -98,6 +98,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-tests, the testbench, coverage and the mutants at both levels, the three-lane test, the partition's flow through global placement with its floorplan check, the top's synthesis and the early sign-off run of both levels. It takes about 8 minutes on 15 cores.
+It runs the model's self-tests, the testbench, coverage and the mutants at both levels, the three-lane test, the partition's flow through global placement with its floorplan check, the top's synthesis and the early sign-off run of both levels. It took 17 minutes in a clean clone of commit 980b339 with an empty HOME, on 15 cores shared with other runs.
 
 Other targets: `make signoff` builds both levels to GDS and their hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of every mode, in `build/handoff/`), runs the full sign-off of each and the own checks (`make own-checks`); `make vectors` rewrites `tests/cases/`, `make bench` runs the testbench alone, `make flow-place` takes both levels through placement and the top's global route, `make check-floorplan` checks both placed levels, and `make flow-pictures` draws the layout pictures. Build output goes to `build/`.
