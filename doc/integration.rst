@@ -39,7 +39,7 @@ The Makefile builds every view from the routed databases of both levels. Chip in
      - ``lyrebird_ceq_scan.def`` and ``lyrebird_ceq_scan.txt``, the 16 chains with each partition's segment as one element
      - ``ceq_carrier_scan.def`` and ``ceq_carrier_scan.txt``, the 16 segments
 
-The scan definitions are traced through the routed database from each ``scan_in[k]`` port to ``scan_out[k]``, so they show the chains as routed, after hop repair and every ECO. The hand-off stops if a chain breaks, forks, loops or holds an element whose clock reaches no port. The DEF file has one SCANCHAINS entry a chain, in a partition of its own, with a single ORDERED list from ``START PIN scan_in[k]`` to ``STOP PIN scan_out[k]``. The chains are routed, so no element may be moved, and every lockup latch stays behind the flop it follows. Every element carries its IN and OUT pins and its BITS, which is 0 for a latch and the segment's length for a partition instance. The table gives the same chains for people and scripts. It begins with the test settings of shift and capture, read from those modes' hand-off constraints:
+Both files are written by ``make handoff`` into ``build/handoff/LEVEL/``. The table is also committed in ``handoff/`` with the pin orders, and sign-off holds the committed copy to the built one. The DEF file is handed over from the build only, because the repository keeps no layout files. The scan definitions are traced through the routed database from each ``scan_in[k]`` port to ``scan_out[k]``, so they show the chains as routed, after hop repair and every ECO. The hand-off stops if a chain breaks, forks, loops or holds an element whose clock reaches no port. The DEF file has one SCANCHAINS entry a chain, in a partition of its own, with a single ORDERED list from ``START PIN scan_in[k]`` to ``STOP PIN scan_out[k]``. The chains are routed, so no element may be moved, and every lockup latch stays behind the flop it follows. Every element carries its IN and OUT pins and its BITS, which is 0 for a latch and the segment's length for a partition instance. The table gives the same chains for people and scripts. It begins with the test settings of shift and capture, read from those modes' hand-off constraints:
 
 .. list-table::
    :header-rows: 1

@@ -90,10 +90,6 @@ reason = "in capture test_mode bypasses the reset synchronizer, so the tester dr
 
 # Hand-off scan definitions and pin order, as committed for chip integration
 [[rebuilt]]
-committed = "handoff/ceq_carrier_scan.def"
-built = "build/handoff/ceq_carrier/ceq_carrier_scan.def"
-
-[[rebuilt]]
 committed = "handoff/ceq_carrier_scan.txt"
 built = "build/handoff/ceq_carrier/ceq_carrier_scan.txt"
 

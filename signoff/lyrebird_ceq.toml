@@ -122,10 +122,6 @@ reason = "the partition ties chp_rdata[19:16] low because no carrier register is
 
 # Hand-off scan definitions and pin order, as committed for chip integration
 [[rebuilt]]
-committed = "handoff/lyrebird_ceq_scan.def"
-built = "build/handoff/lyrebird_ceq/lyrebird_ceq_scan.def"
-
-[[rebuilt]]
 committed = "handoff/lyrebird_ceq_scan.txt"
 built = "build/handoff/lyrebird_ceq/lyrebird_ceq_scan.txt"
 
