@@ -68,3 +68,7 @@ closure_round,lyrebird_ceq,clock tree,-0.366,-1.333,0.031,,,558525
 closure_round,lyrebird_ceq,global route,-0.120,-0.250,0.031,0,,567073
 closure_round,lyrebird_ceq,detailed route,,,,,0,
 closure_round,lyrebird_ceq,final,0.000,0.000,0.020,,0,571411
+closure_round,lyrebird_ceq,signoff (trial on the revision's routed top; scratch configuration),-1.300,-33.55,,0,0,576030
+closure_round,lyrebird_ceq,signoff (trial with setup repair and the antenna stage; slack and electrical only),-3.003,-29.22,0.023,,,
+closure_round,ceq_carrier,signoff,0.000,,0.018,0,0,613211
+closure_round,lyrebird_ceq,signoff (stopped in DRC; checks that ended),-0.630,,-0.025,0,,
