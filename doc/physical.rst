@@ -527,6 +527,9 @@ Each stage reads the previous stage's database and writes its own under ``build/
    * - antenna and electrical round
      - ``top-antenna``
      - at the top only, on extracted wires: antenna diodes, slew and capacitance repair with the diodes in place, one incremental route, and up to two more antenna rounds
+   * - ECO rounds at sign-off's corner scale
+     - ``top-eco``
+     - at the top only, up to three rounds on extracted wires with the capacitance scaled as sign-off scales it: buffers next to SRAM input pins over their slew limit, clock buffers for early port registers, slew, capacitance, setup and hold repair, delay cells at latch inputs, unchanged cells locked during legalization, touched nets routed again, antenna repair
    * - fill and GDS
      - ``carrier-fill``, ``carrier-final``, ``top-fill``, ``top-final``
      - fill cells (``sg13g2_fill_1`` to ``_8``, no decap), the final database, SPEF and the GDS merged with the kit's layouts and, at the top, the partition's GDS with its own vias renamed

@@ -1,0 +1,354 @@
+# ECO rounds on the top's routed database, timed with sign-off's corner scale
+
+source flow/scripts/common.tcl
+
+# Settings
+# We keep them here, not in the level's config.mk, because every top stage
+# reads that file. A port register more than port_clock_spread before the
+# port registers' mean gets buffers in front of its clock pin. This set of
+# registers read scan_tail_5 0.245 ns early on the routed top of commit
+# 953a618's flow, where sign-off's port skew read 0.514 ns against 0.5 ns,
+# so the spread is 0.2 ns here. Setup is repaired to 0.1 ns, because repair
+# sees the nets of changed cells without their wires, and in a first trial
+# the rerouted paths came back up to 0.21 ns slower than it had estimated.
+set eco [dict create rounds 3 setup_margin 0.1 port_clock_spread 0.2 port_clock_buf sg13g2_buf_2]
+
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -output_drc $reports/7_eco_drc.rpt -verbose 1]
+
+# Extraction
+# It runs in a session of its own, because it rewrites the wires in a form
+# the router can't read back (DRT-1010). Sign-off scales the capacitance by
+# corner through the SPEF's unit (1.12 slow, 0.88 fast), and so do we.
+set corner_scale {slow 1.12 fast 0.88}
+proc extract_scaled {tag} {
+    set copy $::reports/7_eco_$tag.odb
+    write_db $copy
+    set input $::env(INPUT)
+    set ::env(INPUT) $copy
+    set ::env(SPEF) $::reports/7_eco_$tag.spef
+    exec openroad -exit -no_init -threads 1 flow/scripts/extract.tcl >@ stdout 2>@ stderr
+    set ::env(INPUT) $input
+    file delete $copy
+    set file [open $::env(SPEF)]
+    set text [read $file]
+    close $file
+    file delete $::env(SPEF)
+    dict for {corner scale} $::corner_scale {
+        set scaled $text
+        if {[regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $scale PF" scaled] != 1} {
+            error "no capacitance unit of 1 PF in the extracted SPEF"
+        }
+        set path $::reports/7_eco_${tag}_$corner.spef
+        set file [open $path w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef -corner $corner $path
+    }
+}
+
+# Violators at the slow corner
+proc violators {check} {
+    utl::redirectStringBegin
+    report_check_types -$check -violators -no_line_splits -corner slow
+    set text [utl::redirectStringEnd]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[string match "*(VIOLATED)*" $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    return $pins
+}
+
+# Port registers
+# These are the flops on each data port's net of the core clock, through
+# buffers, inverters and delay cells, on D, SCD or Q. The controls reach
+# every flop's reset or scan enable and the TAP's flops run on tck, so both
+# are left out.
+proc single_input {master} {
+    regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]
+}
+proc port_registers {} {
+    set left_out {clk rst_n scan_en test_mode tck trst_n tms tdi tdo}
+    set registers {}
+    foreach bterm [$::block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $left_out} continue
+        set nets [list [$bterm getNet]]
+        set seen {}
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net]
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {[regexp {^sg13g2_s?df} [$master getName]]} {
+                    if {[[$iterm getMTerm] getName] in {D SCD Q}} {
+                        dict set registers [$inst getName] 1
+                    }
+                } elseif {[single_input $master]} {
+                    foreach other [$inst getITerms] {
+                        if {[$other isInputSignal] || [$other isOutputSignal]} {
+                            lappend nets [$other getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    if {[dict size $registers] == 0} {
+        error "no port register found"
+    }
+    return [dict keys $registers]
+}
+
+proc clock_arrival {inst} {
+    get_property [get_pins $inst/CLK] arrival_max_rise
+}
+
+# Cell and net names
+set added 0
+proc eco_name {kind} {
+    global added
+    incr added
+    return eco_${kind}_$added
+}
+
+# Setup outside the scan controls
+# The flow leaves scan_en and test_mode free, and their paths into the
+# partitions' pins, which every sign-off mode holds constant, stay short by
+# a few picoseconds. The rounds judge setup without them.
+proc setup_slack {} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] {
+        if {[get_full_name [get_property $path startpoint]] in {scan_en test_mode}} continue
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    if {$worst == 1e9} {
+        set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        if {$worst < 0.0} {
+            set worst 0.0
+        }
+    }
+    return $worst
+}
+
+proc report_state {label} {
+    puts "$label:"
+    report_wns
+    report_tns
+    report_worst_slack -min
+    foreach check {max_slew max_capacitance} {
+        puts "$check violators at the slow corner: [llength [violators $check]]"
+    }
+}
+
+set summary [open $reports/7_eco.txt w]
+set rounds [dict get $eco rounds]
+for {set round 1} {$round <= $rounds + 1} {incr round} {
+    extract_scaled round$round
+    report_state "round $round, extracted with sign-off's scale"
+    set setup [setup_slack]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+    # SRAM input pins over their slew limit
+    # The limit comes only from the SRAM's view, and repair_design, which
+    # mends drivers, leaves these pins (A_DIN[16] of the first retimer SRAM
+    # read 2.30 ns against 0.595 ns, its net run 2.1 mm round the macro).
+    set sram_pins {}
+    foreach name [violators max_slew] {
+        set pin [get_pins $name]
+        set cell [get_cells -of_objects $pin]
+        if {[string match RM_IHPSG13_* [get_property $cell ref_name]] && [get_property $pin direction] eq "input"} {
+            lappend sram_pins $name
+        }
+    }
+
+    # Port registers clocked early
+    set registers [port_registers]
+    set total 0.0
+    foreach inst $registers {
+        set total [expr {$total + [clock_arrival $inst]}]
+    }
+    set mean [expr {$total / [llength $registers]}]
+    set early {}
+    set spread 0.0
+    foreach inst $registers {
+        set offset [expr {[clock_arrival $inst] - $mean}]
+        set spread [expr {max($spread, abs($offset))}]
+        if {$offset < -[dict get $::eco port_clock_spread]} {
+            lappend early $inst
+        }
+    }
+    set ordered [lsort -real -index 1 [lmap inst $registers {list $inst [clock_arrival $inst]}]]
+    foreach entry [concat [lrange $ordered 0 4] [lrange $ordered end-4 end]] {
+        puts [format "port register %s clocks at %.3f ns" {*}$entry]
+    }
+    set line [format "round %d: setup %.3f ns outside the scan controls, hold %.3f ns, %d SRAM pins over their slew limit, %d port registers within %.3f ns of their mean %.3f ns, %d early" \
+        $round $setup $hold [llength $sram_pins] [llength $registers] $spread $mean [llength $early]]
+    puts $line
+    puts $summary $line
+    if {$setup >= 0.0 && $hold >= 0.0 && [llength $sram_pins] == 0 && [llength $early] == 0} break
+    if {$round > $rounds} break
+
+    # Cells as routed
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    global_route -start_incremental
+
+    # SRAM input buffers, 20 um off the pin edge, outside the keep-out strip
+    set sram_buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
+    foreach name $sram_pins {
+        set pin [get_pins $name]
+        set macro [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set offset [expr {([$macro getOrient] eq "MX" ? 1 : -1) * 20.0}]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+        set buffer [eco_name sram_input]
+        insert_buffer -buffer_cell $sram_buffer -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $offset}]]
+    }
+
+    # Clock buffers for early port registers, at most three each
+    set clock_cell [[ord::get_db] findMaster [dict get $eco port_clock_buf]]
+    foreach inst $early {
+        set db_inst [$block findInst $inst]
+        set clock_pin [$db_inst findITerm CLK]
+        lassign [$clock_pin getAvgXY] -> x y
+        for {set count 0} {$count < 3 && [clock_arrival $inst] - $mean < -[dict get $::eco port_clock_spread]} {incr count} {
+            set name [eco_name port_clock]
+            set buffer [odb::dbInst_create $block $clock_cell $name]
+            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            set tree [$clock_pin getNet]
+            $clock_pin disconnect
+            $clock_pin connect $net
+            [$buffer findITerm X] connect $net
+            [$buffer findITerm A] connect $tree
+        }
+        puts [format "port register %s: %d clock buffers, clocks at %.3f ns against the mean %.3f ns" \
+            $inst $count [clock_arrival $inst] $mean]
+    }
+    global_connect
+
+    # Slew and capacitance, setup, hold
+    repair_design -slew_margin 15 -cap_margin 15
+    repair_timing -setup -setup_margin [dict get $eco setup_margin] -repair_tns 100 -skip_buffer_removal
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+
+    # Latch inputs left by hold repair (RSZ-0064: a borrowing latch shows a
+    # setup slack of exactly zero at its D pin)
+    set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0]
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 500 -slack_max $::env(HOLD_MARGIN)] {
+            set pin [get_property $path endpoint]
+            set cell [get_cells -of_objects $pin]
+            if {[string match sg13g2_dllrq* [get_property $cell ref_name]] && [get_property $pin lib_pin_name] eq "D"} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+        if {[llength $pins] == 0} break
+        foreach name [lsort -unique $pins] {
+            set pin [get_pins $name]
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+            set buffer [eco_name latch_hold]
+            insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $buffer \
+                -net_name ${buffer}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+    }
+
+    # Legalization
+    # Unchanged cells are locked, so that only the nets of new and resized
+    # cells are routed again.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $before $name]
+            && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    # Nets to route again
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set place [list [$inst getLocation] [[$inst getMaster] getName]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set line "round $round: [llength [dict keys $touched]] nets to route again, [llength $locked] cells held"
+    puts $line
+    puts $summary $line
+    global_route -end_incremental
+    file delete -force $reports/7_eco_drc.rpt
+    detailed_route {*}$route_args
+
+    # Antennas on the new wires
+    for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+        repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+        check_placement -verbose
+        global_connect
+        detailed_route {*}$route_args
+    }
+}
+close $summary
+
+# What is left stands for sign-off to judge
+check_antennas -report_file $reports/7_eco_antennas.txt
+if {![design_is_routed]} {
+    error "unrouted nets remain"
+}
+set markers 0
+if {[file exists $reports/7_eco_drc.rpt]} {
+    set file [open $reports/7_eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+puts "ECO rounds: $markers markers"
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports/7_eco_setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 \
+    > $reports/7_eco_hold.txt
+foreach path [glob -nocomplain $reports/7_eco_round*.spef] {
+    file delete $path
+}
+
+write_db $::env(OUTPUT)
