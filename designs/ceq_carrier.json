@@ -66,7 +66,8 @@
       "+test=restart",
       "+test=jtag",
       "+test=mbist_abort",
-      "+test=reset_min +seed=1"
+      "+test=reset_min +seed=1",
+      "+test=zeroing"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_carrier0"

@@ -353,7 +353,7 @@ Resets
 Each clock domain has its own reset.
 
 ``rst_n``
-  Asserted asynchronously. Released through two flip-flops on ``clk`` at the top and two more in each partition. If ``rst_n`` is first sampled high at edge 0, input words are accepted from edge 2 on. The minimum low time is 3 cycles of ``clk``. It clears the core: the carriers stop, the retimer and despreader empty, registers take their reset values, the taps are zeroed, and an MBIST run is aborted with its status cleared. It does not touch the TAP, its instruction or its data registers. A run bit left at 1 in the TAP does not start a new MBIST run after ``rst_n``.
+  Asserted asynchronously. Released through two flip-flops on ``clk`` at the top and two more in each partition. If ``rst_n`` is first sampled high at edge 0, input words are accepted from edge 2 on. The minimum low time is 3 cycles of ``clk``. It clears the core: the carriers stop, the retimer and despreader empty, registers take their reset values, the taps are zeroed, and an MBIST run is aborted with its status cleared. It does not touch the TAP, its instruction or its data registers. A run bit left at 1 in the TAP does not start a new MBIST run after ``rst_n``. The zeroing of the taps after ``rst_n`` shows in bit 2 of each carrier's ``STATUS``, which a read accepted from edge 2 to edge 63 returns set and a read accepted at edge 64 or later returns clear.
 
 ``trst_n``
   Asserted and released asynchronously, with no synchronizer, so the TAP leaves Test-Logic-Reset on the first ``tck`` edge after release when TMS is low. The minimum low time is 40 ns (one ``tck`` period). It resets the TAP controller to Test-Logic-Reset, selects IDCODE and clears the MBIST run bit, which aborts a run in progress two to three ``clk`` cycles later and drops all BIST enables. It does not touch the core's traffic, except that the end of an aborted run has the effect of any end of a run.

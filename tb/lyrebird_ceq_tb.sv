@@ -1145,6 +1145,73 @@ module lyrebird_ceq_tb;
     repeat (200) next_cycle();
   endtask
 
+  // Taps zeroed after rst_n. Edge 0 is the first edge that samples rst_n high, and a
+  // STATUS read accepted from edge 2 to edge 63 returns bit 2 set, one from edge 64 on clear.
+  localparam int ZEROING_CLEAR_EDGE = 64;
+  localparam int ZEROING_ROUNDS = 4;
+  localparam int ZEROING_RESET_DELAYS [ZEROING_ROUNDS] = '{10, 900, 40, 2000};
+
+  task automatic expect_zeroing(input int carrier, input int release_edge, input int accepted,
+                                input string after);
+    bit    expected;
+    string found;
+    string ending;
+    expected = accepted < ZEROING_CLEAR_EDGE;
+    found = expected ? "clear" : "set";
+    ending = expected ? "early" : "late";
+    wait_cycle(release_edge + accepted + 16);
+    if (out_valid && out_config && out_data[2] !== expected)
+      error($sformatf("STATUS of carrier %0d accepted at edge %0d after %s has bit 2 %s, so the tap zeroing ended %s (bit 2 must clear from edge %0d)",
+                      carrier, accepted, after, found, ending, ZEROING_CLEAR_EDGE));
+  endtask
+
+  task automatic check_zeroing_edges(input int carrier, input int release_edge, input string after);
+    wait_cycle(release_edge + 2);
+    read_register(3'(carrier), 7'h08, 20'h44);
+    expect_zeroing(carrier, release_edge, 2, after);
+
+    // the last edge with the flag set and the first with it clear
+    wait_cycle(release_edge + ZEROING_CLEAR_EDGE - 1);
+    read_register(3'(carrier), 7'h08, 20'h44);
+    read_register(3'(carrier), 7'h08, 20'h40);
+    expect_zeroing(carrier, release_edge, ZEROING_CLEAR_EDGE - 1, after);
+    expect_zeroing(carrier, release_edge, ZEROING_CLEAR_EDGE, after);
+  endtask
+
+  task automatic run_zeroing();
+    int release_edge;
+
+    watchdog_cycles = 30000;
+    power_on_reset();
+    release_edge = cycle;
+    outputs_checked = 1'b1;
+    directed_checked = 1'b1;
+    check_zeroing_edges(0, release_edge, "the power-on reset");
+
+    // Core reset of a running carrier, in rounds 0 and 2 while its anchor zeroing is in progress
+    for (int round = 0; round < ZEROING_ROUNDS; round++) begin
+      wait_cycle(release_edge + 200);
+      send_packet(packet(OP_COMMAND, 3'(round), 7'd0, {8'd0, 2'd1, 10'd0}));
+      repeat (20) next_cycle();
+      for (int i = 0; i < ZEROING_RESET_DELAYS[round]; i++) begin
+        if (i % (CHIP_CYCLES / 2) == 0) begin
+          in_valid = 1'b1;
+          in_carrier = 2'(round);
+          in_data = $urandom();
+        end
+        next_cycle();
+      end
+
+      rst_n = 1'b0;
+      repeat (3) next_cycle();
+      rst_n = 1'b1;
+      release_edge = cycle;
+      check_zeroing_edges(round, release_edge, $sformatf("core reset %0d", round));
+    end
+
+    repeat (200) next_cycle();
+  endtask
+
   // ------------------------------------------------------------------
 
   initial begin
@@ -1185,6 +1252,7 @@ module lyrebird_ceq_tb;
       "jtag": run_jtag();
       "reset_min": run_reset_min();
       "mbist_abort": run_mbist_abort();
+      "zeroing": run_zeroing();
       default: run_vectors(test_name);
     endcase
 
