@@ -267,5 +267,37 @@ The trials of the closure round (run record "Closure round: partition slack, the
    * - C-05
      - Legalization after the repair round's edits moves neighbours of every new cell, so 840 nets of a trial top were routed again, and in the channel under the retimer pair the incremental route sent some far round (one net from 358 um to 1,602 um of wire, -3.00 ns).
      - high
-     - Not fixed in the flow yet. A trial that held unchanged cells ``LOCKED`` around that legalization routed 277 nets again and ended at -0.427 ns. The built top of this round routed its 887 nets again without such a detour.
-     - none yet
+     - A trial that held unchanged cells ``LOCKED`` around that legalization routed 277 nets again and ended at -0.427 ns. The built top of this round routed its 887 nets again without such a detour. The top's ECO rounds now lock every unchanged cell and route 108 and then 16 nets again. The repair round, which the partition shares, still moves neighbours, because a change there would route the signed-off partition again.
+     - the top's ECO stage log (``7_eco.txt``)
+
+The ECO rounds on the routed top (run record "Top ECO rounds at sign-off's corner scale") found C-06 to C-09.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C-06
+     - The flow timed both corners on the extraction rules' nominal capacitance, while sign-off scales it by 1.12 at the slow corner and 0.88 at the fast one. The routed top read 0.000 ns in the flow's final report and -0.630 ns in sign-off on five band-crossing endpoints.
+     - high
+     - The top's ECO rounds extract, write one SPEF per corner with sign-off's scale and repair on it. Their first round read -0.630 ns, as sign-off had.
+     - sign-off ``slack`` on the layout of commit 4202694's flow
+   * - C-07
+     - Six retimer SRAM input pins were over their slew limit (``A_DIN[16]`` 2.30 ns against 0.595 ns). One net ran 2.1 mm round the macro for a 420 um span, another was driven by a ``sg13g2_buf_1`` over 450 um. ``repair_design`` mends drivers against their own limits and left these load pins.
+     - high
+     - A buffer 20 um off the pin edge in front of each such pin, in the ECO rounds.
+     - sign-off ``electrical``
+   * - C-08
+     - ``scan_tail_5`` stood on a short branch of the register tree, 0.514 ns before the port registers' mean against 0.5 ns, and the same early clock cost the hold at ``scan_out[5]`` (-0.025 ns).
+     - medium
+     - A clock buffer in front of any port register more than 0.2 ns before the mean, in the ECO rounds.
+     - sign-off ``clocks`` and ``slack``
+   * - C-09
+     - With every unchanged cell locked during the ECO's legalization, resized cells moved up to 44 um, and each reroute gave back about 0.2 ns on the descrambler's path from ``chp_data[16]`` (-0.074 ns after a first trial of two rounds at a 0.02 ns margin).
+     - medium
+     - Setup is repaired to 0.1 ns, in up to three rounds. The stage ended in its third round with no miss outside the scan controls. Locking only cells away from the changed ones was not tried.
+     - sign-off ``slack``

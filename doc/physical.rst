@@ -429,6 +429,8 @@ Global routing uses layer reductions of 0.2 on Metal2 and Metal3 and 0.1 above. 
 
 At the top, global routing takes 5% off every layer. The crowded cells are in the channel under the retimer pair, and with 15% off Metal2 and Metal3 they sent one input-stage net 2.2 mm round the south-east partition (-5.16 ns after repair). At 5% the trial's global route converged in 14 s and repair met setup. After the clock tree, setup repair at the top had strung 40 single-fanout ``rebuffer`` buffers in a row on a side load of ``u_despreader.carrier[1]``, so a stage of its own removes every chain of such buffers and repairs setup again without rebuffering (85 buffers on the trial placement, setup from -1.03 to -0.61 ns). The repair round on extracted wires is the scripted ECO on the routed database at both levels. It buffers far SRAM outputs, mends slew and capacitance, repairs setup and then hold, and gives delay cells to latch inputs that hold repair leaves, all in one incremental route. Setup repair came into the round because detailed routing detours the top's long nets round its macros. On the revision's first routed top the output stage's read of the packet handler, 1.4 mm away, read 0.77 ns worse than at global route, and the round took the extracted flow-mode slack from -1.07 ns to -0.034 ns (the rest on ``scan_en``, which every sign-off mode holds constant). A latch that borrows reads a setup slack of exactly zero at its D pin, so ``repair_timing`` leaves hold misses there (RSZ-0064). The partition's stepping latches right behind ``scan_in`` were such a case, and two ``sg13g2_dlygate4sd1_1`` cells in front of each of the 14 took them from -0.084 ns to +0.064 ns. At the top a last stage follows on extracted wires. It puts antenna diodes first and then repairs slew and capacitance with them in place, because the repair round's diodes come after its electrical repair and had left two retimer data pins at three times their slew limit and two drivers over 300 fF. Up to two more antenna rounds follow while a net is over the ratio, and the top's repairs keep a 30% antenna margin.
 
+The top ends with ECO rounds on its routed database. Our extraction is nominal, while sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, so a round extracts the wires and writes one SPEF per corner with the same scale before it repairs anything. On the routed top of commit 953a618's flow that scale turned the flow's 0.000 ns into -0.630 ns on five band-crossing endpoints. A round buffers SRAM input pins over their slew limit (one retimer data net ran 2.1 mm round the macro for a 420 um span and read 2.30 ns against 0.595 ns), adds a clock buffer in front of any port register more than 0.2 ns before the port registers' mean, and repairs slew, capacitance, setup to 0.1 ns and hold. Unchanged cells are locked while the new and resized ones are legalized, so a round routes only a hundred nets or so again. The margin of 0.1 ns is there because the repair sees the nets of changed cells without their wires, and rerouted paths came back up to 0.2 ns slower than it had estimated. The stage stops after a round that finds nothing, or after three (run record "Top ECO rounds at sign-off's corner scale").
+
 The despreader's four accumulator rings clock late on purpose. Every chip, the engine adds its value into the entry that leaves each ring's tail and writes the sum into the ring's first entry, through one 25-bit adder shared by all four rings. That update from the engine's registers was the top's worst path (-0.608 ns at global route), while the paths from the rings to any other register had more than 1.3 ns to spare, and a path from one ring entry to another keeps its slack under any delay that all four rings share. After the tree, the rebuffer stage therefore puts ``sg13g2_buf_8`` buffers behind each ring's clock gate until the ring's 704 flops clock 0.6 ns (``RING_CLOCK_LAG``) after the register tree's mean at the slow corner. Six buffers per ring did it on a trial on the revision's placement, and the update read -0.09 ns at global route there. Hold repair in the same stage then pads the short paths into the rings, 186 buffers on that trial, most of them where a scan chain enters a ring from another register.
 
 ``tck`` has a small tree of its own in the spine. Its last ``tdo`` flop sits beside the pin, on a short branch, because the pin leaves 1.75 ns after the falling edge.

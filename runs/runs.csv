@@ -72,3 +72,7 @@ closure_round,lyrebird_ceq,signoff (trial on the revision's routed top; scratch 
 closure_round,lyrebird_ceq,signoff (trial with setup repair and the antenna stage; slack and electrical only),-3.003,-29.22,0.023,,,
 closure_round,ceq_carrier,signoff,0.000,,0.018,0,0,613211
 closure_round,lyrebird_ceq,signoff (stopped in DRC; checks that ended),-0.630,,-0.025,0,,
+top_eco_rounds,lyrebird_ceq,eco (first trial: two rounds at a 0.02 ns margin; flow figures at sign-off's scale),-0.074,,0.030,,0,571719
+top_eco_rounds,lyrebird_ceq,signoff (scratch configuration on the first trial; every check but DRC and the function checks),-0.074,,0.030,,,571720
+top_eco_rounds,lyrebird_ceq,eco (three rounds at a 0.1 ns margin; flow figures at sign-off's scale),0.000,,0.031,,0,571750
+top_eco_rounds,lyrebird_ceq,signoff,0.000,,0.031,0,0,571750
