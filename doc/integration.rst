@@ -130,7 +130,29 @@ Clocks
      - 25 MHz, asynchronous to ``clk``
      - the chip's JTAG port
 
-The Liberty model gives the insertion delay from the ``clk`` pin to the block's registers, and the chip's tree should balance the block against the front end and the decoder with it. The port budgets that the block was closed against, one cycle of ``clk`` shared between the block and its neighbours, are in the plan (section "Port budgets"). In scan shift, ``tck`` must run in phase with ``clk``, because chain 15 passes through the TCK-domain data registers.
+The Liberty model gives the insertion delay from the ``clk`` pin to the block's registers, and the chip's tree should balance the block against the front end and the decoder with it. Sign-off of the routed levels gives these mean arrivals at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and clock
+     - slow
+     - typical
+     - fast
+   * - ``lyrebird_ceq``, ``clk``
+     - 3.506 ns
+     - 2.221 ns
+     - 1.521 ns
+   * - ``lyrebird_ceq``, ``tck``
+     - 0.996 ns
+     - 0.627 ns
+     - 0.423 ns
+   * - ``ceq_carrier``, ``clk``
+     - 2.070 ns
+     - 1.304 ns
+     - 0.884 ns
+
+The partition's figure counts from its own ``clk`` pin. The top balances its tree against it, so the top's figure already holds the partitions. The port budgets that the block was closed against, one cycle of ``clk`` shared between the block and its neighbours, are in the plan (section "Port budgets"). In scan shift, ``tck`` must run in phase with ``clk``, because chain 15 passes through the TCK-domain data registers.
 
 Supplies
 --------
@@ -140,7 +162,7 @@ The block has one supply pair, VDD and VSS, at 1.2 V (1.08 V at the slow corner)
 Scan and the test port
 ----------------------
 
-The block has 16 scan chains, one per scan pair of the chip's test port, and chain k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain is more than 5% longer than the shortest, and the scan definition gives each chain's order and length. The last element of every chain is a rising-edge flop beside its ``scan_out`` pin.
+The block has 16 scan chains, one per scan pair of the chip's test port, and chain k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain is more than 5% longer than the shortest, and the scan definition gives each chain's order and length. The last element of every chain is a rising-edge flop (``scan_tail_k``) in the spine, 170 to 350 um of wire from its ``scan_out`` pin through the port buffer.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +221,7 @@ Reset sequence
 4. Write each carrier's registers (``MU``, ``TARGET``, ``PN_I``, ``PN_Q``) and the top's ``MAC_COUNT`` and ``MAC_INDEX`` registers.
 5. At least 100 cycles after the release, send the start commands.
 
-The block zeroes its tap memories by itself after reset, so no memory needs to be written from outside.
+The block zeroes its tap memories by itself after reset, so no memory needs to be written from outside. The zeroing shows in bit 2 of each carrier's ``STATUS`` and ends before the starts are admitted (interface, section "Resets").
 
 Start commands from the front end
 ---------------------------------
@@ -223,3 +245,23 @@ What the decoder must know
 - The soft-symbol word (interface, section "Output words") carries I and Q as 12-bit two's complement values, the Walsh code or MAC slot, a MAC flag and the carrier. The scaling of I and Q is given in the plan (section "Descrambling and despreading").
 - A carrier releases at most one symbol per chip period, always at its own phase. Code k of a data symbol that starts at chip m leaves in the period of chip m + k + 512, so a data symbol's 16 codes come out in 16 successive periods. MAC slot j leaves 512 chips after chip 560 + j, which is chip 48 + j of the next half-slot.
 - After a start, data symbols that begin before the anchor, and a MAC symbol whose chip 400 lies before it, are skipped. Until the carrier's first burst has been trained, its taps are zero and its soft symbols are 0. A stop discards the carrier's symbols in flight.
+
+What the chip must add
+----------------------
+
+- Metal fill and density. The rows hold fill cells, but the block has no metal or active fill, and sign-off did not check density at either level.
+- Antenna at the chip level. The top's LEF carries the gate area behind each input pin and the diffusion area of each output's driver, so the chip's router and antenna check can judge the nets that run to the pins. Sign-off checked antennas inside the block only.
+- Seal ring, pads and the chip's power grid down to the six taps on each rail, whose own drop the chip budgets.
+
+What sign-off did not check
+---------------------------
+
+Both levels end SIGNOFF PASS (run record "Top ECO rounds at sign-off's corner scale"). The following lay outside it:
+
+- the insides of the SRAM macros, which DRC and LVS take as the kit's black boxes, and at the top the partitions, which passed their own run;
+- density, as above;
+- glitch power, since the activity comes from a run without cell delays;
+- flat timing of the top with its partitions, which the project checks itself (setup and hold met in every mode at both corners, with the listed item on the ``scan_in`` paths to stepping latches);
+- scan shift and MBIST with routed delays, which the project's own simulations run without SDF (zero-delay cells, flops with a small clock-to-output delay).
+
+Two of the project's own checks still fail on the routed top: scan hops at the chain ends over 150 um, and the skew between the top's port flops and the partitions' port registers at the slow corner (0.424 ns against the plan's 0.30 ns). Sign-off's shift mode meets timing at the 40 ns shift period with those hops, and the project's flat timing meets setup and hold with that skew in every mode.
