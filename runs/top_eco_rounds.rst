@@ -82,3 +82,23 @@ The worst setup slack is exactly 0.000 ns at stepping latches, open while ``clk`
      - SIGNOFF PASS, 31 passed
 
 The own checks on this layout (``make own-checks`` with the routed databases and hand-off netlists): flat timing now meets setup and hold in every mode at both corners (hold +0.017 ns fast, +0.165 ns between the levels) and fails only on its item for the 512 scan_in paths that end at stepping latches at 0.000 ns; the clock check still reads 0.424 ns between the top's port flops and the partitions' port registers at the slow corner against 0.30 ns; scan hops still reach 348 um at every chain's end. Reset X-check, scan shift, hold buffers (top 1.86%), MBIST and the summed IR drop pass. Not run here: DRC density, which sign-off notes it did not check.
+
+Bench run added after the recorded top run
+------------------------------------------
+
+Commit acf4799 adds ``+test=zeroing`` to the design's bench. It checks the tap zeroing flag (bit 2 of ``STATUS``) at its boundary edge after the power-on reset and four core resets, and it catches the partition's mutant 15 (its reset synchronizer's first stage never reset), which makes the flag clear one edge early. On that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (build/signoff/...)
+     - checks
+     - result
+   * - ``ceq_carrier_b``, ``signoff run signoff/ceq_carrier.toml --record -j 4``
+     - every check, same layout as before
+     - ``SIGNOFF PASS ceq_carrier: 30 passed``; mutants 93.3% with the partition's own bench, 86.7% (26 of 30) by the design's bench alone, control 90%; its figures equal the recorded ones
+   * - ``lyrebird_ceq_fn``, ``--only lock,design,bench,coverage,mutants,gatesim -j 6``
+     - the top's function checks
+     - ``SIGNOFF PARTIAL``, 6 passed: bench 16 of 16 (12 runs), coverage 99.3% of lines and 97.9% of branches, mutants 90% and control 100%, gate-level runs 24 of 24
+
+The top's recorded full run (commit 8044dcb) predates the new run. Its layout and every other input are the same on commit acf4799, and its full run was not repeated.
