@@ -2,11 +2,11 @@
 
 Lyrebird-CEQ is the four-carrier chip equalizer of an EV-DO Rev B forward link, in IHP SG13G2 at 117.9648 MHz (96 cycles per chip). It sits between the digital front end and the turbo decoder. Each carrier has its own hardened partition, `ceq_carrier`, which keeps one half-slot of half-chip samples from two antennas, trains a 128-tap fractionally spaced NLMS equalizer on every 96-chip pilot burst and filters the chips that follow. The top level, `lyrebird_ceq`, places the partition four times, descrambles and despreads the equalized chips into soft symbols, releases every soft symbol exactly 49,152 cycles after its reference sample, and holds the configuration packet handler, the MBIST controller and an IEEE 1149.1 TAP.
 
-Both levels end **SIGNOFF PASS**. The RTL is frozen (doc/plan.rst, section "RTL freeze"). The partition's layout comes from the flow of commit ecb782d and the top's from the flow of commit 4202694, which adds ECO rounds on the routed top timed at sign-off's corner scale (run record `runs/top_eco_rounds.rst`). The figures below come from those layouts' sign-off runs, recorded in `runs/signoff.csv`, and from the own checks on them. Release 1.0 is not made: three own checks on the routed top still fail (listed below), and a release admits nothing open.
+Both levels end **SIGNOFF PASS**. The RTL is frozen (doc/plan.rst, section "RTL freeze"). The partition's layout comes from the flow of commit ecb782d and the top's from the flow of commit 4202694, which adds ECO rounds on the routed top timed at sign-off's corner scale (run record `runs/top_eco_rounds.rst`). The figures below come from those layouts' sign-off runs, recorded in `runs/signoff.csv`, and from the own checks on them. Release 1.0 is not made: three of the project's own checks still fail (listed below), and a release admits nothing open.
 
-- The partition `ceq_carrier`: `SIGNOFF PASS ceq_carrier: 30 passed` (`--record`, from a clean checkout of commit 9c52fba).
+- The partition `ceq_carrier`: `SIGNOFF PASS ceq_carrier: 30 passed` (`--record`, from a clean checkout of commit 9c52fba, and again from one of commit acf4799 with the new bench run, with equal figures).
 - The top `lyrebird_ceq`: `SIGNOFF PASS lyrebird_ceq: 31 passed` (`--record`, from a clean checkout of commit 8044dcb). The run before the ECO rounds, on the layout of commit 953a618's flow, had failed slack (-0.630 ns), electrical (six SRAM input pins) and clocks (port skew 0.514 ns); the record of that round is `runs/closure_round.rst`.
-- The bench gained a run (`+test=zeroing`, commit acf4799) after the top's recorded run; its function checks were run again on that commit (see "What is closed and what is open").
+- The bench gained a run (`+test=zeroing`, commit acf4799) after the top's recorded run. The top's function checks (bench, coverage, mutants, gate-level runs) pass on that commit, and its full run was not repeated (`runs/top_eco_rounds.rst`).
 
 ![Routed top level: four partitions round the band and the full-height spine](runs/lyrebird_ceq_routed.png)
 
