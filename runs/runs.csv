@@ -76,3 +76,4 @@ top_eco_rounds,lyrebird_ceq,eco (first trial: two rounds at a 0.02 ns margin; fl
 top_eco_rounds,lyrebird_ceq,signoff (scratch configuration on the first trial; every check but DRC and the function checks),-0.074,,0.030,,,571720
 top_eco_rounds,lyrebird_ceq,eco (three rounds at a 0.1 ns margin; flow figures at sign-off's scale),0.000,,0.031,,0,571750
 top_eco_rounds,lyrebird_ceq,signoff,0.000,,0.031,0,0,571750
+top_eco_rounds,lyrebird_ceq,signoff (repeated on commit f8c4e5c with the new bench run; record check passes),0.000,,0.031,0,0,571750

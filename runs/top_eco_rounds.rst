@@ -101,4 +101,10 @@ Commit acf4799 adds ``+test=zeroing`` to the design's bench. It checks the tap z
      - the top's function checks
      - ``SIGNOFF PARTIAL``, 6 passed: bench 16 of 16 (12 runs), coverage 99.3% of lines and 97.9% of branches, mutants 90% and control 100%, gate-level runs 24 of 24
 
-The top's recorded full run (commit 8044dcb) predates the new run. Its layout and every other input are the same on commit acf4799, and its full run was not repeated.
+The top's recorded full run (commit 8044dcb) predates the new run. The full run was repeated without ``--record`` from a clean checkout of commit f8c4e5c, on the same layout and with the new run in the bench, and its ``record`` check held every figure to the recorded row:
+
+::
+
+    PASS  bench        16 of 16 items passed, 264 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lyrebird_ceq: 32 passed; not applicable: frozen, faults

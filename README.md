@@ -6,7 +6,7 @@ Both levels end **SIGNOFF PASS**. The RTL is frozen (doc/plan.rst, section "RTL 
 
 - The partition `ceq_carrier`: `SIGNOFF PASS ceq_carrier: 30 passed` (`--record`, from a clean checkout of commit 9c52fba, and again from one of commit acf4799 with the new bench run, with equal figures).
 - The top `lyrebird_ceq`: `SIGNOFF PASS lyrebird_ceq: 31 passed` (`--record`, from a clean checkout of commit 8044dcb). The run before the ECO rounds, on the layout of commit 953a618's flow, had failed slack (-0.630 ns), electrical (six SRAM input pins) and clocks (port skew 0.514 ns); the record of that round is `runs/closure_round.rst`.
-- The bench gained a run (`+test=zeroing`, commit acf4799) after the top's recorded run. The top's function checks (bench, coverage, mutants, gate-level runs) pass on that commit, and its full run was not repeated (`runs/top_eco_rounds.rst`).
+- The bench gained a run (`+test=zeroing`, commit acf4799) after the top's recorded run. The top's full run was repeated from a clean checkout of commit f8c4e5c, with the new run, and ended `SIGNOFF PASS lyrebird_ceq: 32 passed`, its `record` check holding every recorded figure (`runs/top_eco_rounds.rst`).
 
 ![Routed top level: four partitions round the band and the full-height spine](runs/lyrebird_ceq_routed.png)
 
@@ -35,7 +35,7 @@ Figures name their run records in `runs/` and the commit whose flow made them: t
 | clock tree skew (own check) | 0.30 ns | top port flops against partition port registers 0.424 ns (slow), 0.267 ns (fast); partition flops 0.317 ns (slow), 0.141 ns (fast) | open (`clock_tree`) |
 | flat timing (own check) | no violation | setup and hold met in every mode at both corners (setup 0.000 ns by time borrowing, hold +0.017 ns fast, +0.165 ns between the levels); the check's item for the 512 `scan_in` paths that end at stepping latches at 0.000 ns fails | open (`flat_timing`) |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (second run on the layout of commit ecb782d's flow, from a clean checkout of commit 9c52fba); setup 0.000 ns (latch time borrowing), hold +0.018 ns, power 50.25 mW, cell area 613,211 um², IR 0.123%, DRC and LVS clean | signed off |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed (layout of commit 4202694's flow, from a clean checkout of commit 8044dcb); setup 0.000 ns (latch time borrowing), hold +0.031 ns, power 227.76 mW, cell area 571,750 um², IR 0.559%, DRC and LVS clean | signed off |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed with `--record` (layout of commit 4202694's flow, from a clean checkout of commit 8044dcb), and 32 passed, `record` included, from one of commit f8c4e5c; setup 0.000 ns (latch time borrowing), hold +0.031 ns, power 227.76 mW, cell area 571,750 um², IR 0.559%, DRC and LVS clean | signed off |
 | MBIST | March C- on 18 macros within 20,000 cycles on routed netlists | clean run done in 10,445 cycles on the hand-off netlists of both levels, and the faulty-macro run names macro 11 (`scripts/own_mbist.py`) | met |
 | scan shift on the routed netlists | every chain shifts | every chain of both levels returns its pattern after exactly its length, with every element in the place that the hand-off scan table gives it (routed databases, `scripts/own_shift.py`) | met |
 | mutants | 26 of 30 and 14 of 20 | partition 93.3% (28 of 30) with its own bench, 86.7% (26 of 30) by the design's bench alone, which binds at a release (the `+test=zeroing` run catches mutant 15); control 90% | met |
