@@ -1,7 +1,8 @@
 # The project's own sign-off scripts, each held to signoff/pending by scripts/own_check.sh.
 # The first five default to today's synthesized netlists and placed databases, and make
 # signoff points them at the routed ones, for example OWN_TOP_DB=build/lyrebird_ceq/final/final.odb.
-# Flat timing, clocks and the summed IR drop read the final databases and sign-off's reports.
+# Flat timing, clocks and the summed IR drop read the final databases and sign-off's reports,
+# and the shift with SDF reads the final databases and the hand-off scan tables.
 
 OWN_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/carrier/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 OWN_NETLISTS ?= build/lyrebird_ceq/synth/1_2_yosys.v build/ceq_carrier/synth/1_2_yosys.v
@@ -17,10 +18,13 @@ OWN_CARRIER_SPEF ?= build/ceq_carrier/final/final.spef
 OWN_TOP_SIGNOFF ?= build/signoff/lyrebird_ceq
 OWN_CARRIER_SIGNOFF ?= build/signoff/ceq_carrier
 OWN_JOBS ?= 3
+OWN_CARRIER_SCAN ?= build/handoff/ceq_carrier/ceq_carrier_scan.txt
+OWN_TOP_SCAN ?= build/handoff/lyrebird_ceq/lyrebird_ceq_scan.txt
 
-.PHONY: own-checks own-xcheck own-shift own-holdbuf own-chains own-mbist own-flat-timing own-clock own-ir
+.PHONY: own-checks own-xcheck own-shift own-holdbuf own-chains own-mbist own-flat-timing own-clock own-ir \
+    own-sdf-shift
 
-own-checks: own-xcheck own-shift own-holdbuf own-chains own-mbist own-flat-timing own-clock own-ir
+own-checks: own-xcheck own-shift own-holdbuf own-chains own-mbist own-flat-timing own-clock own-ir own-sdf-shift
 
 # Reset X-check on the RTL, then on the netlists
 own-xcheck:
@@ -32,6 +36,11 @@ own-xcheck:
 own-shift:
 	scripts/own_check.sh scan_shift python3 scripts/own_shift.py \
 	    $(OWN_CARRIER_DB) $(OWN_CARRIER_CHAINS) $(OWN_TOP_DB) $(OWN_TOP_CHAINS)
+
+# Scan shift with routed delays at both corners, against the hand-off scan tables
+own-sdf-shift:
+	scripts/own_check.sh sdf_shift python3 scripts/own_sdf_shift.py --jobs $(OWN_JOBS) \
+	    $(OWN_CARRIER_FINAL) $(OWN_CARRIER_SPEF) $(OWN_CARRIER_SCAN) $(OWN_TOP_FINAL) $(OWN_TOP_SPEF) $(OWN_TOP_SCAN)
 
 own-holdbuf:
 	scripts/own_check.sh hold_buffers openroad -exit -no_init -python scripts/own_holdbuf.py \

@@ -37,7 +37,7 @@ Figures name their run records in `runs/` and the commit whose flow made them: t
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (second run on the layout of commit ecb782d's flow, from a clean checkout of commit 9c52fba); setup 0.000 ns (latch time borrowing), hold +0.018 ns, power 50.25 mW, cell area 613,211 um², IR 0.123%, DRC and LVS clean | signed off |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed with `--record` (layout of commit 4202694's flow, from a clean checkout of commit 8044dcb), and 32 passed, `record` included, from one of commit f8c4e5c; setup 0.000 ns (latch time borrowing), hold +0.031 ns, power 227.76 mW, cell area 571,750 um², IR 0.559%, DRC and LVS clean | signed off |
 | MBIST | March C- on 18 macros within 20,000 cycles on routed netlists | clean run done in 10,445 cycles on the hand-off netlists of both levels, and the faulty-macro run names macro 11 (`scripts/own_mbist.py`) | met |
-| scan shift on the routed netlists | every chain shifts | every chain of both levels returns its pattern after exactly its length, with every element in the place that the hand-off scan table gives it (routed databases, `scripts/own_shift.py`) | met |
+| scan shift on the routed netlists | every chain shifts | every chain of both levels returns its pattern after exactly its length, with every element in the place that the hand-off scan table gives it (routed databases, `scripts/own_shift.py`), and again with routed delays from SDF at the slow and fast corners in Icarus, which has no timing checks (`scripts/own_sdf_shift.py`, `runs/sdf_shift.rst`) | met |
 | mutants | 26 of 30 and 14 of 20 | partition 93.3% (28 of 30) with its own bench, 86.7% (26 of 30) by the design's bench alone, which binds at a release (the `+test=zeroing` run catches mutant 15); control 90% | met |
 | coverage (RTL lines, branches) | 90%, 90% | partition 99.7%, 97.4% | met |
 | three-lane partition (R-07) | 43 cycles, one pass, bit-exact | 43, 1, bit-exact (`tests/lanes3`) | met |
@@ -55,7 +55,7 @@ Closed:
 - the floorplans of both levels, held by `scripts/check_floorplan.py`;
 - sign-off of both levels, SIGNOFF PASS with `--record`, the top on the layout with the ECO rounds at sign-off's corner scale (`runs/top_eco_rounds.rst`);
 - the hand-off: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of every mode, and the scan definitions (DEF `SCANCHAINS` and a table) and pin orders of both levels; the tables and pin orders are committed in `handoff/`, and the sign-off runs hold them to the built ones (`[[rebuilt]]`), while the DEF stays in the build, because the repository keeps no layout files;
-- the own checks reset X-check, scan shift, hold buffers, MBIST and the summed IR drop, on the routed databases and hand-off netlists.
+- the own checks reset X-check, scan shift (also with routed delays from SDF at both corners), hold buffers, MBIST and the summed IR drop, on the routed databases and hand-off netlists.
 
 Open (each stands in `signoff/pending` with its figure and cause):
 
@@ -66,7 +66,7 @@ Open (each stands in `signoff/pending` with its figure and cause):
 
 The recorded top run (commit 8044dcb) used the bench without `+test=zeroing`. On commit acf4799, which adds it, the partition's full sign-off run and the top's function checks (bench, coverage, mutants, gate-level runs) were run again; their results are in `runs/top_eco_rounds.rst`.
 
-Weaknesses found and not yet mended: the repair round that both levels share still moves the neighbours of every new cell during legalization (review case C-05), which the top's ECO rounds avoid by locking unchanged cells; those rounds repair setup to 0.1 ns because the repair sees the nets of changed cells without their wires (C-09). The own MBIST simulation gives every flop a 0.1 ns clock-to-output delay, so it cannot see a hold fault from clock skew, which is left to sign-off's timing. The exception that cuts scan data outside shift rests on the timer's constant propagation under case analysis. Sign-off's DRC did not check density.
+Weaknesses found and not yet mended: the repair round that both levels share still moves the neighbours of every new cell during legalization (review case C-05), which the top's ECO rounds avoid by locking unchanged cells; those rounds repair setup to 0.1 ns because the repair sees the nets of changed cells without their wires (C-09). The own MBIST simulation gives every flop a 0.1 ns clock-to-output delay, so it cannot see a hold fault from clock skew, which is left to sign-off's timing; MBIST was not simulated with SDF. The SDF shift runs in Icarus without timing checks, leaves out the SRAMs' arcs (no SRAM output reaches a chain in shift, by reasoning rather than a netlist trace) and takes each arc's widest COND delays. The exception that cuts scan data outside shift rests on the timer's constant propagation under case analysis. Sign-off's DRC did not check density.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes the hand-off views and runs both sign-off runs and the own checks; the three own checks that still fail are listed misses in `signoff/pending`, so they do not fail the target while their rows stand. `signoff run` is the project's sign-off, and no check of it is repeated by the project's own scripts.
 
