@@ -77,3 +77,4 @@ top_eco_rounds,lyrebird_ceq,signoff (scratch configuration on the first trial; e
 top_eco_rounds,lyrebird_ceq,eco (three rounds at a 0.1 ns margin; flow figures at sign-off's scale),0.000,,0.031,,0,571750
 top_eco_rounds,lyrebird_ceq,signoff,0.000,,0.031,0,0,571750
 top_eco_rounds,lyrebird_ceq,signoff (repeated on commit f8c4e5c with the new bench run; record check passes),0.000,,0.031,0,0,571750
+sdf_shift,both levels,own check (scan shift with SDF at slow and fast; commit 2b1a5e8),,,,,,

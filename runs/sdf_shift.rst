@@ -98,6 +98,8 @@ The run took 35 minutes with two simulations at a time, nearly all of it in the 
 
 The top's figures count the four partition instances. The wires are those given to a load's input buffer. Besides them, 70 wires to output ports in the partition (331 at the top) were added to their drivers' arcs, and at the top the 432 wires to partition pins were added to the partition's wires behind them. Sixteen of those end on the ``cfg_wdata`` bits above 15, which the partition does not read. Icarus printed no SDF message in any run, and its compile logs hold only its 186 warnings that the models' timing checks are not supported. OpenSTA reported 115 drivers without parasitics in the partition and 237 at the top. Their wires carry no delay in the SDF, and this check does not look at them.
 
+``make own-sdf-shift OWN_JOBS=4`` on commit 2b1a5e8, the script as committed, ran all four simulations again in 39 minutes and ended ``SDF SHIFT PASS`` and ``OWN CHECK sdf_shift: PASS`` with the same counts.
+
 Bad inputs
 ----------
 
