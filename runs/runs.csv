@@ -78,3 +78,6 @@ top_eco_rounds,lyrebird_ceq,eco (three rounds at a 0.1 ns margin; flow figures a
 top_eco_rounds,lyrebird_ceq,signoff,0.000,,0.031,0,0,571750
 top_eco_rounds,lyrebird_ceq,signoff (repeated on commit f8c4e5c with the new bench run; record check passes),0.000,,0.031,0,0,571750
 sdf_shift,both levels,own check (scan shift with SDF at slow and fast; commit 2b1a5e8),,,,,,
+top_eco_rounds,ceq_carrier,signoff (repeated on commit acf4799 with +test=zeroing; build/signoff/ceq_carrier_b),0.000,,0.018,0,0,613211
+top_eco_rounds,lyrebird_ceq,signoff function checks only (commit acf4799; bench 16 of 16, mutants 90%, gate-level 24 of 24),,,,,,
+top_eco_rounds,both levels,own checks on the ECO'd top (flat timing met but its scan_in item fails; clock_tree 0.424 ns; scan_hops 348 um; the rest pass),0.000,,0.017,,,
