@@ -1,8 +1,7 @@
 # ECO rounds on the partition's routed database, timed with sign-off's corner scale
 #
-# Not in the partition's chain yet: it was run on a scratch copy of the
-# hold round's database (runs/carrier_eco_trial.rst), and goes in between the
-# hold round and fill with the next full rebuild of both levels.
+# Between the hold round and fill. It was first run on a scratch copy of the
+# hold round's database (runs/carrier_eco_trial.rst).
 
 source flow/scripts/common.tcl
 

@@ -48,6 +48,19 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$view -cell_name $::env(DES
 # and the gated branches included, and the top's tree balances the clock pin
 # to them. The top times its port flops against the partition's port
 # registers alone, so the view gives the range of their arrivals instead.
+#
+# The partition's first clock buffer lies about 1,100 um from its clock pin,
+# and its delay follows the edge that the pin gets: measured from an ideal
+# edge, the view gave 0.3 ns less than the path in the top's context, where
+# one of the top's tree buffers drove two partitions over a long wire (a
+# transition of 0.40 ns at the pin). The top drives each partition's clock
+# pin from a buffer of its own beside the pin (the top's clock tree stage),
+# and the arrivals here are measured with that cell as the clock port's
+# driver, less the driver's own delay, which the top times itself. The
+# driver is set only now, after write_timing_model, because that command
+# would add the driver's delay to every arc. The cell's name is written
+# into the view, and the top reads it from there.
+set clock_driver sg13g2_buf_16
 if {$::env(SPEF) eq ""} {
     exit
 }
@@ -79,12 +92,32 @@ foreach search [list [list -from $inputs] [list -to [all_outputs]]] {
 if {[dict size $ends] == 0} {
     error "no port register found"
 }
+# The driver's delay is what it adds at the clock net's loads.
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set clock_loads [get_pins -of_objects [get_nets [$clock_net getName]] -filter "direction == input"]
+if {[llength $clock_loads] == 0} {
+    error "the clock port drives no pin"
+}
+proc mean_load_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+set ideal [mean_load_arrival $clock_loads]
+set_driving_cell -lib_cell $clock_driver -pin X [get_ports clk]
+set driver_delay [expr {[mean_load_arrival $clock_loads] - $ideal}]
+if {$driver_delay <= 0.0} {
+    error "no delay from the clock driver $clock_driver"
+}
+
 # The rising edge's arrivals serve both edges, since the clock pin's falling
 # arrival counts the half period as well.
 set early 1e9
 set late -1e9
 dict for {cell pin} $ends {
-    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2 - $driver_delay}]
     set early [expr {min($early, $arrival)}]
     set late [expr {max($late, $arrival)}]
 }
@@ -99,7 +132,12 @@ foreach {type index} {min_clock_tree_path 0 max_clock_tree_path 1} {
         error "no single $type on the clock pin of $path"
     }
 }
+set note "/* clock_tree_path: port registers behind the clock driver $clock_driver, less its own delay */"
+if {[regsub {(\n(\s*)pin\("clk"\) \x7b)} $text "\n\\2$note\\1" text] != 1} {
+    error "no single clock pin in $path"
+}
 set file [open $path w]
 puts -nonewline $file $text
 close $file
-puts [format "clock tree paths of %d port registers: %.3f to %.3f ns" [dict size $ends] $early $late]
+puts [format "clock tree paths of %d port registers behind %s (%.3f ns, less): %.3f to %.3f ns" \
+    [dict size $ends] $clock_driver $driver_delay $early $late]
