@@ -120,6 +120,18 @@ proc clock_arrival {inst} {
     get_property [get_pins $inst/CLK] arrival_max_rise
 }
 
+# The signal nets on a cell's pins, by pin
+proc pin_nets {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend pins [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return $pins
+}
+
 # Cell and net names
 set added 0
 proc eco_name {kind} {
@@ -205,10 +217,12 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     if {$setup >= 0.0 && $hold >= 0.0 && [llength $sram_pins] == 0 && [llength $early] == 0} break
     if {$round > $rounds} break
 
-    # Cells as routed
+    # Cells as routed, and the net on each of their pins
     set before {}
+    set wiring {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+        dict set wiring [$inst getName] [pin_nets $inst]
     }
     global_route -start_incremental
 
@@ -296,11 +310,35 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     global_connect
 
     # Nets to route again
+    # Besides the nets of new, moved and resized cells, those of a cell whose
+    # pins changed nets in place: setup repair swaps the inputs of commutative
+    # gates, and on the top of commit 02bdd36's flow two swaps in one round
+    # left their nets' global routes at the old pins, so that the next
+    # round's repair stopped with RSZ-0074. Those pins are connected again,
+    # so that the incremental global route takes their nets up.
     set touched {}
+    set swapped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set place [list [$inst getLocation] [[$inst getMaster] getName]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq $place} {
+            set old [dict get $wiring $name]
+            if {[pin_nets $inst] eq $old} continue
+            incr swapped
+            foreach {pin net_name} $old {
+                set net [$block findNet $net_name]
+                if {$net ne "NULL"} {
+                    dict set touched $net_name $net
+                }
+            }
+            foreach pin [$inst getITerms] {
+                set net [$pin getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    $pin disconnect
+                    $pin connect $net
+                }
+            }
+        }
         foreach pin [$inst getITerms] {
             set net [$pin getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -308,6 +346,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
             }
         }
     }
+    puts "round $round: $swapped cells in place with pins on other nets"
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
