@@ -50,16 +50,12 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$view -cell_name $::env(DES
 # registers alone, so the view gives the range of their arrivals instead.
 #
 # The partition's first clock buffer lies about 1,100 um from its clock pin,
-# and its delay follows the edge that the pin gets: measured from an ideal
-# edge, the view gave 0.3 ns less than the path in the top's context, where
-# one of the top's tree buffers drove two partitions over a long wire (a
-# transition of 0.40 ns at the pin). The top drives each partition's clock
-# pin from a buffer of its own beside the pin (the top's clock tree stage),
-# and the arrivals here are measured with that cell as the clock port's
-# driver, less the driver's own delay, which the top times itself. The
-# driver is set only now, after write_timing_model, because that command
-# would add the driver's delay to every arc. The cell's name is written
-# into the view, and the top reads it from there.
+# and its delay follows the edge that the pin gets. The arrivals here are
+# measured with a strong tree buffer as the clock port's driver, less the
+# driver's own delay, which the top times itself: 0.03 ns more than from an
+# ideal edge at the slow corner. The driver is set only now, after
+# write_timing_model, because that command would add the driver's delay to
+# every arc. The cell's name is written into the view.
 set clock_driver sg13g2_buf_16
 if {$::env(SPEF) eq ""} {
     exit
@@ -71,8 +67,10 @@ foreach port [all_inputs] {
         lappend inputs $port
     }
 }
+# Registers on clk alone: at the top, the TAP's tck registers on the ports
+# had put 20.77 ns (the tck half period) into the view's clk insertion.
 set clock_pins {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock clk -clock_pins] {
     dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
 }
 # Each search drops the paths of the one before, so each is read at once.
