@@ -331,15 +331,42 @@ A trial rebuild of the top with its chain ends beside their pins (run record "To
    * - C-13
      - The partition's view gives its port registers' insertion delay from an ideal edge at its clock port. Behind the top's ``sg13g2_buf_16``, which drives two partitions' clock inputs over 0.594 pF, the path is about 0.3 ns longer at the slow corner (1.894 against 1.596 ns to ``u_ports.sample_valid``), so the tree, balanced to the view, clocks the partitions' port registers 0.13 to 0.22 ns after the top's flops on their ports (0.424 ns of spread against 0.30 ns).
      - medium
-     - None yet. A buffer of its own beside each partition clock pin, and the view's port-register arrivals measured with it as the clock port's driver, change the views and so rebuild the top; they wait for the next full rebuild. Two balancing steps that read the view were tried on scratch copies and not kept.
+     - Tried (commit 02bdd36): the view's port-register arrivals measured with an ``sg13g2_buf_16`` as the clock port's driver (0.03 ns more, kept), and a buffer of its own beside each partition clock pin, tapped on placement parasitics. The routed rebuild read 0.560 ns, since placement parasitics read the top's twenty-level tree 0.66 ns slow and the partitions' short branches only 0.39 ns slow; the branch step was taken back out (commit e0cacd5). With the two balancing steps on scratch copies before it, three attempts; the class stays open at 0.424 ns on the signed-off top.
      - own clock check (``clock_tree``)
    * - C-14
      - Nine partition flops clock 0.10 to 0.15 ns ahead of all others at the slow corner, two behind the normalizer's clock gate and seven on leaves of the register tree, and the partition's skew reads 0.317 ns against 0.30 ns.
      - low
-     - A scripted ECO stage that buffers the clock pins of early flops (``flow/scripts/eco_carrier.tcl``) read 0.213 ns on a scratch copy. Its views differ in the fifth decimal, so it joins the partition's chain with the next full rebuild.
-     - own clock check on the trial's copy
+     - The scripted ECO stage that buffers the clock pins of early flops (``flow/scripts/eco_carrier.tcl``) is in the partition's chain (commit 02bdd36): 0.213 ns on the signed-off partition.
+     - own clock check (``clock_tree``, partition part met)
    * - C-15
      - The top's ECO rounds read -0.006, -0.099, -0.057 and -0.020 ns after rounds two to five, the -0.057 ns on ``u_carrier2/chp_data[0]`` to ``u_descrambler.chip_real[52]`` (a 37-stage path; the worst path of the other rounds was not printed), while repair aimed at +0.1 ns, so each reroute gave back 0.1 to 0.2 ns, and ``repair_design`` stopped the fifth round with ``RSZ-0074``.
      - high
      - Tried: a setup margin of 0.2 ns from the fourth round, and a repair step that stops logged while the round goes on. ``RSZ-0074`` then stopped every repair of rounds four and five, and the trial ended at -0.047 ns, so its scan and ECO changes were taken back out (commit 70a96e1) and the signed-off top stays. A fresh global route before each round's repair was not tried.
      - the trial's ECO log; run record "Top rebuilt with the chain ends beside their pins"
+
+The rebuild of both levels at commit 02bdd36 (run records "The partitions' clock in the top's context", section "Third attempt", and "Partition clock ECO, a trial on a scratch copy", section "In the partition's chain") found C-16 to C-18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C-16
+     - Setup repair in an ECO round swaps the inputs of commutative gates. Such a cell keeps its place and master, so the round's list of nets to route again (cells added, moved or resized) missed its nets, their global routes stayed at the old pins, and the next round's ``repair_design`` stopped with ``RSZ-0074`` ("found route to 1 pins, expected 2") on the rebuilt top, as on the earlier trial's fourth round (C-15).
+     - high
+     - The top's ECO rounds compare each cell's pin-to-net map before and after the repairs; a cell whose pins changed nets has every net of it routed again and its pins connected again, so that the incremental global route takes them up (commit dd635a6). The rebuilt top's rounds then ran to their end without the stop (509, 300 and 8 nets routed again). The partition's stage keeps the old list (one swap on the signed-off partition, which passed DRC and LVS), since the change would route 608 more nets there and change its views.
+     - the ECO logs; sign-off ``drc`` and ``lvs`` at both levels
+   * - C-17
+     - The top's hand-off Liberty took its port registers from every clock, so the TAP's ``tck`` registers put the ``tck`` half period into the ``clk`` pin's clock tree paths (0.742 to 20.772 ns at the slow corner).
+     - medium
+     - The views take their port registers from the registers on ``clk`` alone (commit e0cacd5): 102 port registers, 2.763 to 2.936 ns at the slow corner on the signed-off top. The partition's views are unchanged by it (byte for byte).
+     - the views' log lines; no check reads the top's hand-off Liberty
+   * - C-18
+     - The top rebuilt at commit 02bdd36 did not reproduce the signed-off top's placement: its scan table differs throughout and its hop repair placed 392 stepping latches against 354, two of which in a row borrow into ``scan_tail_0`` and miss setup by 0.208 ns in every mode but shift; its ECO rounds left the MBIST collar's ``fail[0]`` at -0.060 ns, four drivers at 322 to 326 fF against 300 fF, and the SRAM early branch on a full leaf (fanout 9).
+     - high
+     - None in this pass. The changed inputs of its first stages were the views' text and the SDC of commit 51a0d86, whose constraints in the flow's mode equal the old ones; which of them moved the placement was not found. The signed-off top stays that of commit 4202694's flow, so ``make signoff`` from a clean checkout rebuilds a top that is not the signed-off one.
+     - sign-off ``rebuilt``, ``slack`` and ``electrical`` on the rebuilt top (run stopped)

@@ -22,7 +22,7 @@ The Makefile builds every view from the routed databases of both levels. Chip in
      - outline, signal pins on Metal3 and Metal5 along the southern part of the east edge, with their antenna gate and diffusion areas, supply pins on TopMetal1
    * - Liberty
      - timing model in the ``func`` mode at the slow and the fast corner
-     - the same, as used in the top's own build, with the clock pin's clock tree paths spanning the port registers' clock arrivals
+     - the same, as used in the top's own build, with the clock pin's clock tree paths spanning the port registers' clock arrivals behind an ``sg13g2_buf_16`` on the pin, less that cell's delay (the view names the cell)
    * - netlist
      - Verilog after scan insertion and any ECO, with partitions and SRAMs as instances
      - Verilog after scan insertion and any ECO
@@ -261,7 +261,7 @@ Both levels end SIGNOFF PASS (run record "Top ECO rounds at sign-off's corner sc
 - the insides of the SRAM macros, which DRC and LVS take as the kit's black boxes, and at the top the partitions, which passed their own run;
 - density, as above;
 - glitch power, since the activity comes from a run without cell delays;
-- flat timing of the top with its partitions, which the project checks itself (setup and hold met in every mode at both corners, no setup path left through the partitions' ``scan_in`` pins outside shift). Sign-off times the top with the partitions' views, whose clock insertion comes from an ideal edge at the partition's clock port; behind the top's tree the partitions' port registers clock about 0.3 ns later than the views say at the slow corner (run record "The partitions' clock in the top's context"), and the flat check, which links the partitions' netlists, is the one that sees that;
+- flat timing of the top with its partitions, which the project checks itself (setup and hold met in every mode at both corners, no setup path left through the partitions' ``scan_in`` pins outside shift). Sign-off times the top with the partitions' views, whose clock insertion is measured behind a strong buffer at the partition's clock port; behind the top's tree, which drives two partitions from one buffer over a long wire, the partitions' port registers clock about 0.3 ns later than the views say at the slow corner (run record "The partitions' clock in the top's context"), and the flat check, which links the partitions' netlists, is the one that sees that;
 - timing checks in simulation: the project's scan shift with routed delays from SDF (both levels, slow and fast corners) runs in Icarus, which has no timing checks, so it shows that every chain shifts with those delays but not its setup or hold margin, and MBIST was simulated without SDF.
 
 Two of the project's own checks still fail on the routed top: scan hops at the chain ends over 150 um, and the skew between the top's port flops and the partitions' port registers at the slow corner (0.424 ns against the plan's 0.30 ns). Sign-off's shift mode meets timing at the 40 ns shift period with those hops, and the project's flat timing meets setup and hold with that skew in every mode.

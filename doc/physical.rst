@@ -421,7 +421,7 @@ Both levels get a buffered tree from their clock pin, built at the clock-tree st
      - about 3.3 ns to the top's flops, of which 2.2 ns is the partitions' own latency
      - 0.30 ns between the top's port flops and the partitions' port registers
 
-Each SRAM's ``A_CLK`` and ``A_BIST_CLK`` hang on an early branch, 0.5 ns ahead of the flops' mean arrival at the slow corner, which gives the 512x64 read path its margin and removes most of the SRAM input hold repair (plan, section "Hold budget"). The top's tree counts each partition clock pin as a sink with the insertion delay that the partition's timing view gives. The view's minimum and maximum clock tree paths on that pin span the clock arrivals of the partition's port registers only, not of every register, so that the top balances its port flops against the registers they exchange data with. The port budgets above hold at any common latency, because they are counted from the mean clock arrival.
+Each SRAM's ``A_CLK`` and ``A_BIST_CLK`` hang on an early branch, 0.5 ns ahead of the flops' mean arrival at the slow corner, which gives the 512x64 read path its margin and removes most of the SRAM input hold repair (plan, section "Hold budget"). The top's tree counts each partition clock pin as a sink with the insertion delay that the partition's timing view gives. The view's minimum and maximum clock tree paths on that pin span the clock arrivals of the partition's port registers only, not of every register, so that the top balances its port flops against the registers they exchange data with. They are measured with an ``sg13g2_buf_16`` on the clock port, less that cell's own delay, since the partition's first clock buffer lies about 1,100 um inside and its delay follows the edge at the pin (the view names the cell; from an ideal edge the slow view read 0.03 ns less). The tree builder still hangs two partitions on one buffer over a long wire, and on the signed-off top the partitions' port registers clock at the slow corner 0.13 to 0.22 ns after the top's flops on their ports (run record "The partitions' clock in the top's context", which also gives a branch of its own for each partition that was built, routed and taken back out). The port budgets above hold at any common latency, because they are counted from the mean clock arrival.
 
 As built in the partition (run record "Clock tree of the partition"), the tree has 685 buffers, 11 to 12 deep on the free-running part, and a mean insertion of 2.15 ns at the slow corner. The SRAM clock pins are taken off ``clk`` before the tree is built, so that the builder balances only flops, latches and clock gates. Each SRAM then gets a ``sg13g2_buf_8`` fed from the ungated tree net whose measured arrival puts its pins 0.5 ns ahead of the flops' mean, and they land 0.48 to 0.54 ns ahead. Hold buffers take 0.6% of the cell area.
 
@@ -430,6 +430,8 @@ Global routing uses layer reductions of 0.2 on Metal2 and Metal3 and 0.1 above. 
 At the top, global routing takes 5% off every layer. The crowded cells are in the channel under the retimer pair, and with 15% off Metal2 and Metal3 they sent one input-stage net 2.2 mm round the south-east partition (-5.16 ns after repair). At 5% the trial's global route converged in 14 s and repair met setup. After the clock tree, setup repair at the top had strung 40 single-fanout ``rebuffer`` buffers in a row on a side load of ``u_despreader.carrier[1]``, so a stage of its own removes every chain of such buffers and repairs setup again without rebuffering (85 buffers on the trial placement, setup from -1.03 to -0.61 ns). The repair round on extracted wires is the scripted ECO on the routed database at both levels. It buffers far SRAM outputs, mends slew and capacitance, repairs setup and then hold, and gives delay cells to latch inputs that hold repair leaves, all in one incremental route. Setup repair came into the round because detailed routing detours the top's long nets round its macros. On the revision's first routed top the output stage's read of the packet handler, 1.4 mm away, read 0.77 ns worse than at global route, and the round took the extracted flow-mode slack from -1.07 ns to -0.034 ns (the rest on ``scan_en``, which every sign-off mode holds constant). A latch that borrows reads a setup slack of exactly zero at its D pin, so ``repair_timing`` leaves hold misses there (RSZ-0064). The partition's stepping latches right behind ``scan_in`` were such a case, and two ``sg13g2_dlygate4sd1_1`` cells in front of each of the 14 took them from -0.084 ns to +0.064 ns. At the top a last stage follows on extracted wires. It puts antenna diodes first and then repairs slew and capacitance with them in place, because the repair round's diodes come after its electrical repair and had left two retimer data pins at three times their slew limit and two drivers over 300 fF. Up to two more antenna rounds follow while a net is over the ratio, and the top's repairs keep a 30% antenna margin.
 
 The top ends with ECO rounds on its routed database. Our extraction is nominal, while sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, so a round extracts the wires and writes one SPEF per corner with the same scale before it repairs anything. On the routed top of commit 953a618's flow that scale turned the flow's 0.000 ns into -0.630 ns on five band-crossing endpoints. A round buffers SRAM input pins over their slew limit (one retimer data net ran 2.1 mm round the macro for a 420 um span and read 2.30 ns against 0.595 ns), adds a clock buffer in front of any port register more than 0.2 ns before the port registers' mean, and repairs slew, capacitance, setup to 0.1 ns and hold. Unchanged cells are locked while the new and resized ones are legalized, so a round routes only a hundred nets or so again. The margin of 0.1 ns is there because the repair sees the nets of changed cells without their wires, and rerouted paths came back up to 0.2 ns slower than it had estimated. The stage stops after a round that finds nothing, or after three (run record "Top ECO rounds at sign-off's corner scale").
+
+The partition has ECO rounds of the same kind between its hold round and fill (``flow/scripts/eco_carrier.tcl``). Besides slew, capacitance, setup and hold, a round gives every flop on ``clk`` that clocks more than 0.22 ns before the latest flop at the slow corner an ``sg13g2_buf_2`` in front of its clock pin. On the layout of commit ecb782d's flow nine flops clocked 0.10 to 0.15 ns ahead of all the others, two behind the normalizer's clock gate and seven on leaf nets of the register tree, and the skew among the flops read 0.317 ns; one round buffered the nine and routed 48 nets again (run record "Partition clock ECO, a trial on a scratch copy").
 
 The despreader's four accumulator rings clock late on purpose. Every chip, the engine adds its value into the entry that leaves each ring's tail and writes the sum into the ring's first entry, through one 25-bit adder shared by all four rings. That update from the engine's registers was the top's worst path (-0.608 ns at global route), while the paths from the rings to any other register had more than 1.3 ns to spare, and a path from one ring entry to another keeps its slack under any delay that all four rings share. After the tree, the rebuffer stage therefore puts ``sg13g2_buf_8`` buffers behind each ring's clock gate until the ring's 704 flops clock 0.6 ns (``RING_CLOCK_LAG``) after the register tree's mean at the slow corner. Six buffers per ring did it on a trial on the revision's placement, and the update read -0.09 ns at global route there. Hold repair in the same stage then pads the short paths into the rings, 186 buffers on that trial, most of them where a scan chain enters a ring from another register.
 
@@ -526,6 +528,9 @@ Each stage reads the previous stage's database and writes its own under ``build/
    * - repair on extraction (the scripted ECO on the routed database)
      - ``carrier-hold``, ``top-hold``
      - buffers on far SRAM outputs, slew, capacitance, setup and hold repair on extracted parasitics, delay cells at latch inputs that hold repair leaves, touched nets routed again
+   * - partition ECO rounds
+     - ``carrier-eco``
+     - at the partition only, up to three rounds on extracted wires with sign-off's corner scale: clock buffers for flops more than 0.22 ns before the latest, buffers next to SRAM input pins over their slew limit, slew, capacitance, setup and hold repair, delay cells at latch inputs, unchanged cells locked during legalization, touched nets routed again, antenna repair
    * - antenna and electrical round
      - ``top-antenna``
      - at the top only, on extracted wires: antenna diodes, slew and capacitance repair with the diodes in place, one incremental route, and up to two more antenna rounds
@@ -537,7 +542,7 @@ Each stage reads the previous stage's database and writes its own under ``build/
      - fill cells (``sg13g2_fill_1`` to ``_8``, no decap), the final database, SPEF and the GDS merged with the kit's layouts and, at the top, the partition's GDS with its own vias renamed
    * - views
      - ``carrier-views``
-     - the routed partition's abstract LEF with antenna gate and diffusion areas on its signal pins, and a Liberty view per corner with its SPEF and the built tree, each in a session of its own, whose clock pin carries the port registers' range of clock arrivals
+     - the routed partition's abstract LEF with antenna gate and diffusion areas on its signal pins, and a Liberty view per corner with its SPEF and the built tree, each in a session of its own, whose clock pin carries the port registers' range of clock arrivals behind the top's partition clock driver
    * - hand-off
      - ``handoff``
      - GDS, LEF, Liberty at three corners, netlist, SPEF, pin order and the SDC of every mode of each level in ``build/handoff/LEVEL``

@@ -48,3 +48,33 @@ Why it is not in the flow yet
 -----------------------------
 
 The views written from the trial's result differ from the signed-off ones in the fifth decimal (for example 0.97855 against 0.97853 ns on one arc of the slow view). Every top stage reads the views by content, so putting the stage into the partition's chain rebuilds the whole top, which this pass could not fit beside the top's own rebuild for the scan hops. The stage goes into the partition's chain, between the hold round and fill, with the next full rebuild of both levels, and the partition is then signed off again. Not run on the trial: sign-off, the flat timing and every other own check.
+
+In the partition's chain
+------------------------
+
+Commit 02bdd36 put the stage into the partition's chain (``build/ceq_carrier/7_eco.odb``, make target ``carrier-eco``, between the hold round and fill). From the unchanged hold round's database, with 8 threads, its summary equals the trial's:
+
+::
+
+    round 1: setup 0.000 ns outside the scan controls, hold 0.018 ns, 0 SRAM pins over their slew limit, 3510 flops from 1.951 to 2.278 ns, 9 early
+    round 1: 48 nets to route again, 46230 cells held
+    round 2: setup 0.000 ns outside the scan controls, hold 0.030 ns, 0 SRAM pins over their slew limit, 3510 flops from 2.062 to 2.278 ns, 0 early
+    ECO rounds: 0 markers
+
+Fill, the final stage and the views followed (11 minutes from the hold round). ``signoff run signoff/ceq_carrier.toml --record`` from a clean checkout of commit 02bdd36:
+
+::
+
+    SIGNOFF PASS ceq_carrier: 30 passed; not applicable: frozen, levels, faults, record
+    setup_slack_ns=0 hold_slack_ns=0.031093 power_mw=50.264 cell_area_um2=6.1351e+05
+
+Own clock check, the partition's part, flat under the top:
+
+::
+
+    ceq_carrier slow: skew among the flops: 0.213 ns (at most 0.30) ok
+    ceq_carrier slow: port registers from the mean (153 registers): 0.042 ns (at most 0.30) ok
+    ceq_carrier fast: skew among the flops: 0.097 ns (at most 0.30) ok
+    ceq_carrier fast: port registers from the mean (153 registers): 0.024 ns (at most 0.30) ok
+
+The round's setup repair swapped the inputs of one gate, whose cell stayed in place, so the stage's list of nets to route again (cells that were added, moved or resized) did not hold that gate's nets. Sign-off's DRC and LVS passed on the result. The top's ECO rounds now route such nets again (review case C-16); the partition's stage was left as it is, because the change would route 608 more nets in its first round (a scratch run of the changed stage read 656 nets to route again, since it takes up every net of a cell whose pins changed, the nine flops' clock, data, scan and reset nets among them) and so change the partition's views and the top.

@@ -93,3 +93,10 @@ top_scan_ends,both levels,own flat timing on the signed-off top with the new SDC
 release_1_0,lyrebird_ceq,signoff --release (clean checkout of 70a96e1; SIGNOFF PASS 32 passed),0.000,,0.031,0,0,571750
 release_1_0,both levels,own clock check on the signed-off top with the new SDC (0.424 ns top/partition ports; 0.317 ns partition; listed miss),,,,,,
 release_1_0,both levels,CI .ci/run on a clean clone of 730c6f7 (empty HOME; exit 0; 14 minutes),,,,,,
+carrier_eco_trial,ceq_carrier,signoff --record (clock ECO stage in the chain; clean checkout of 02bdd36; SIGNOFF PASS 30 passed),0.000,,0.031,0,0,613509
+carrier_eco_trial,ceq_carrier,own clock check (skew among the flops 0.213 ns slow / 0.097 ns fast; met),,,,,,
+partition_clock_context,lyrebird_ceq,ECO rounds of the rebuild at 02bdd36 (stopped in round 3 by RSZ-0074 from input swaps),-0.036,,0.031,,,
+partition_clock_context,lyrebird_ceq,ECO rounds of the rebuild at dd635a6 (swapped cells' nets routed again; four rounds measured),-0.060,,0.031,,0,
+partition_clock_context,lyrebird_ceq,signoff of that rebuild (stopped; slack -0.208 ns scan_lockup_step22 to scan_tail_0; 4 drivers over 300 fF; fanout 9; rebuilt scan table differs),-0.208,,,,,
+partition_clock_context,both levels,own clock check on that rebuild (partition branches; top/partition ports 0.560 ns slow / 0.270 ns fast),,,,,,
+release_1_0,both levels,CI .ci/run on a clean clone of e0cacd5 (empty HOME; exit 0; 12 minutes),,,,,,
