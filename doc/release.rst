@@ -70,3 +70,8 @@ Listed misses
 - ``clock_tree``: at the slow corner the top's flops on the partition ports and the partitions' port registers span 0.424 ns against 0.30 ns, because the partition's view understates its insertion behind the top's tree by about 0.3 ns (run record "The partitions' clock in the top's context"); the partition's own skew is 0.317 ns against 0.30 ns (0.213 ns on a trial ECO copy, run record "Partition clock ECO, a trial on a scratch copy"). The fast corner passes both. Flat timing meets setup and hold with this skew.
 - The top's rebuild from an empty build folder before its release run, as above.
 - Outside the checks: sign-off's DRC does not check density; the chip adds fill and its own antenna check (doc/integration.rst).
+
+After release 1.0
+-----------------
+
+The partition was rebuilt from its hold round with its clock ECO stage in its chain (commit 02bdd36), which closes the partition's part of ``clock_tree`` (0.213 ns at the slow corner), and signed off again with ``--record`` (SIGNOFF PASS, 30 passed). The top keeps the layout of commit 4202694's flow, with the new partition merged into its GDS, and was signed off again with it (SIGNOFF PASS lyrebird_ceq, 31 passed, with ``--record``, from a clean checkout of commit dd635a6; hold +0.031 ns, 227.82 mW), and the summed IR drop passes (0.685% VDD, 0.698% VSS at 1.25 times the peak). The own checks on the pair: flat timing, scan shift (also with SDF delays), hold buffers, MBIST the reset X-check and the summed IR drop pass; scan hops and the top's part of the clock check stay listed misses (348 um; 0.424 ns). The top's hand-off Liberty views were written again, since they had put the ``tck`` half period into the ``clk`` insertion (review case C-17). A rebuild of the top at commit 02bdd36 did not reproduce its placement and missed sign-off (review case C-18), so ``make signoff`` from a clean checkout does not give the signed-off top.

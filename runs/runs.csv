@@ -100,3 +100,5 @@ partition_clock_context,lyrebird_ceq,ECO rounds of the rebuild at dd635a6 (swapp
 partition_clock_context,lyrebird_ceq,signoff of that rebuild (stopped; slack -0.208 ns scan_lockup_step22 to scan_tail_0; 4 drivers over 300 fF; fanout 9; rebuilt scan table differs),-0.208,,,,,
 partition_clock_context,both levels,own clock check on that rebuild (partition branches; top/partition ports 0.560 ns slow / 0.270 ns fast),,,,,,
 release_1_0,both levels,CI .ci/run on a clean clone of e0cacd5 (empty HOME; exit 0; 12 minutes),,,,,,
+partition_clock_context,lyrebird_ceq,signoff --record (layout of 4202694's flow with the partition of 02bdd36's flow; clean checkout of dd635a6; SIGNOFF PASS 31 passed),0.000,,0.031,0,0,571750
+partition_clock_context,both levels,own checks on that pair (flat timing; shift; SDF shift; hold buffers; MBIST; X-check; IR sum pass; scan_hops 348 um and clock_tree top 0.424 ns listed misses),0.000,,,,,

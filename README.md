@@ -5,7 +5,7 @@ Lyrebird-CEQ is the four-carrier chip equalizer of an EV-DO Rev B forward link, 
 Both levels end **SIGNOFF PASS**. The RTL is frozen (doc/plan.rst, section "RTL freeze"). The partition's layout comes from the flow of commit 02bdd36, which adds a clock ECO stage to the partition's chain (run record `runs/carrier_eco_trial.rst`), and the top's from the flow of commit 4202694, which adds ECO rounds on the routed top timed at sign-off's corner scale (run record `runs/top_eco_rounds.rst`), with the new partition merged into its GDS. The figures below come from those layouts' sign-off runs, recorded in `runs/signoff.csv` (`--record`, partition from a clean checkout of commit 02bdd36, top from one of commit dd635a6), and from the own checks on them. The top's flow at this commit does not give the signed-off top again: its rebuild at commit 02bdd36 placed differently and missed sign-off (review case C-18). **Release 1.0** stands at the commit that adds doc/release.rst, with open items: `signoff run --release` ended SIGNOFF PASS at both levels from clean checkouts (partition: commit 51a0d86, 31 passed; top: commit 70a96e1, 32 passed), while two of the project's own checks still fail (listed below) and the top was not rebuilt from an empty build folder before its release run. The release notes are doc/release.rst.
 
 - The partition `ceq_carrier`, rebuilt from its hold round with the clock ECO stage in its chain: `SIGNOFF PASS ceq_carrier: 30 passed` (`--record`, from a clean checkout of commit 02bdd36; hold +0.031 ns, 50.26 mW, 613,509 um²); the own clock check now passes its part (skew among its flops 0.213 ns at the slow corner). The partition of commit ecb782d's flow before it: 30 passed with `--record` from a clean checkout of commit 9c52fba, and with the release bars, `signoff run --release` from a clean checkout of commit 51a0d86: `SIGNOFF PASS ceq_carrier: 31 passed` (mutants 26 of 30 by the design's bench alone, survivors 7, 13 and 17). `make` rebuilt the partition from an empty build folder at commit 694e2ac, and its DEF, views, hand-off netlist, scan table and pin order came out byte for byte equal to the signed-off ones (its GDS and SPEF differ only in their date lines).
-- The top `lyrebird_ceq`, the layout of commit 4202694's flow with the rebuilt partition: TOPB_RESULT. Before the partition's rebuild: `SIGNOFF PASS lyrebird_ceq: 31 passed` (`--record`, from a clean checkout of commit 8044dcb), and 32 passed, `record` included, from one of commit f8c4e5c. With the SDC of commit 51a0d86 the full run was repeated from a clean checkout of commit 70a96e1 and ended `SIGNOFF PASS lyrebird_ceq: 32 passed`, its `record` check holding every recorded figure (setup 0.000 ns, hold +0.031 ns, power 227.76 mW, cell area 571,750 um²).
+- The top `lyrebird_ceq`, the layout of commit 4202694's flow with the rebuilt partition: `SIGNOFF PASS lyrebird_ceq: 31 passed` (`--record`, from a clean checkout of commit dd635a6, with the partition's own run linked in its build folder; setup 0.000 ns, hold +0.031 ns, 227.82 mW, 571,750 um², IR 0.559%, DRC and LVS clean). Before the partition's rebuild: `SIGNOFF PASS lyrebird_ceq: 31 passed` (`--record`, from a clean checkout of commit 8044dcb), and 32 passed, `record` included, from one of commit f8c4e5c. With the SDC of commit 51a0d86 the full run was repeated from a clean checkout of commit 70a96e1 and ended `SIGNOFF PASS lyrebird_ceq: 32 passed`, its `record` check holding every recorded figure (setup 0.000 ns, hold +0.031 ns, power 227.76 mW, cell area 571,750 um²).
 - The top's SDC traces scan data across the partitions' input pins when the levels are linked flat (commit 51a0d86). The own flat timing check now passes on the signed-off top. In the flow's own mode the SDC gives the same constraints as before (`write_sdc` of both versions on the routed top differ only in their date line), but every top stage reads the SDC's text, so `make` at this commit runs the top again from its floorplan, which is expected to give the same layout and was not run.
 - A trial rebuild of the top with its chain ends beside their pins fixed every chain's last hop but ended its ECO rounds at -0.047 ns, and was taken back out (`runs/top_scan_ends.rst`).
 - The third attempt at the top's clock skew, a buffer of its own beside each partition clock pin tapped on placement parasitics with the views measured behind it, was built and routed at commit 02bdd36 and read 0.560 ns against the signed-off 0.424 ns, so the branch step was taken back out; the views keep their driver (`runs/partition_clock_context.rst`, section "Third attempt"). Its ECO rounds showed why the earlier trial's repair stopped with `RSZ-0074` (input swaps whose nets were not routed again), which the top's ECO rounds now mend (review case C-16).
@@ -30,7 +30,7 @@ Figures name their run records in `runs/` and the commit whose flow made them: t
 | top outline | about 1.6:1, at most 9,500,000 um² | 3,864.48 x 2,457.84 um, 1.572:1, 9,498,274 um² | met |
 | setup and hold, every mode, both corners, extracted | no violation | partition: setup 0.000 ns (latch time borrowing), hold +0.031 ns; top: setup 0.000 ns (time borrowing at the stepping latches behind `scan_in`), hold +0.031 ns (`runs/top_eco_rounds.rst`) | met |
 | top global-route overflow | 0 | 0 (5% reduction on every layer) | met |
-| power at the peak (all four carriers training) | reported | partition 50.26 mW, top 227.76 mW with its four partitions, in the window the workload run prints (172,049 to 308,883 ns) | reported |
+| power at the peak (all four carriers training) | reported | partition 50.26 mW, top 227.82 mW with its four partitions, in the window the workload run prints (172,049 to 308,883 ns) | reported |
 | static IR drop | 0.25% in the partition, 1.35% from the taps, 2% summed at 1.25 x peak | partition 0.123% (VDD) and 0.103% (VSS); top 0.548% (VDD) and 0.559% (VSS) from its taps; summed at 1.25 times the peak 0.685% (VDD) and 0.698% (VSS) (`scripts/own_ir.py`) | met |
 | hold buffers | under 10% of cell area | partition 0.60% (227 buffers), top 1.86% (645 buffers), on the routed levels | met |
 | scan chains | 16, within 5% | 16 segments of 219 or 220 bits per partition; top chains of 1,211 to 1,216 flops with their segments (spread 0.4%) | met |
@@ -38,7 +38,7 @@ Figures name their run records in `runs/` and the commit whose flow made them: t
 | clock tree skew (own check) | 0.30 ns | top port flops against partition port registers 0.424 ns (slow), 0.267 ns (fast), because the tree builder hangs two partitions on one buffer over a long wire and the partitions clock 0.13 to 0.22 ns late; three attempts, the last (a branch per partition, commit 02bdd36) 0.560 ns (`runs/partition_clock_context.rst`); partition flops 0.213 ns (slow), 0.097 ns (fast) with the clock ECO stage (`runs/carrier_eco_trial.rst`) | top open (`clock_tree`), partition met |
 | flat timing (own check) | no violation | setup and hold met in every mode at both corners (setup 0.000 ns by time borrowing, hold +0.017 ns fast, +0.165 ns between the levels), no setup path left through the partitions' `scan_in` pins outside shift (signed-off top with the partition of commit 02bdd36's flow: FLAT TIMING PASS) | met |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed with `--record` (layout of commit 02bdd36's flow, from a clean checkout of that commit); setup 0.000 ns (latch time borrowing), hold +0.031 ns, power 50.26 mW, cell area 613,509 um², IR 0.123%, DRC and LVS clean. The layout of commit ecb782d's flow before it: 30 passed, and with `--release` 31 passed (commit 51a0d86) | signed off |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed with `--record` (layout of commit 4202694's flow, from a clean checkout of commit 8044dcb), and 32 passed, `record` included, from one of commit f8c4e5c and again from one of commit 70a96e1 (with the new SDC), where `--release` also ended SIGNOFF PASS, 32 passed; setup 0.000 ns (latch time borrowing), hold +0.031 ns, power 227.76 mW, cell area 571,750 um², IR 0.559%, DRC and LVS clean | signed off |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed with `--record` (layout of commit 4202694's flow with the partition of commit 02bdd36's flow, from a clean checkout of commit dd635a6); setup 0.000 ns (latch time borrowing), hold +0.031 ns, power 227.82 mW, cell area 571,750 um², IR 0.559%, DRC and LVS clean. With the partition of commit ecb782d's flow: 31 passed with `--record` (commit 8044dcb), 32 passed (commits f8c4e5c and 70a96e1), and with `--release` 32 passed (commit 70a96e1) | signed off |
 | MBIST | March C- on 18 macros within 20,000 cycles on routed netlists | clean run done in 10,445 cycles on the hand-off netlists of both levels, and the faulty-macro run names macro 11 (`scripts/own_mbist.py`) | met |
 | scan shift on the routed netlists | every chain shifts | every chain of both levels returns its pattern after exactly its length, with every element in the place that the hand-off scan table gives it (routed databases, `scripts/own_shift.py`), and again with routed delays from SDF at the slow and fast corners in Icarus, which has no timing checks (`scripts/own_sdf_shift.py`, `runs/sdf_shift.rst`) | met |
 | mutants | 26 of 30 and 14 of 20 | partition 93.3% (28 of 30) with its own bench, 86.7% (26 of 30) by the design's bench alone, which binds at a release (the `+test=zeroing` run catches mutant 15); control 90% | met |
