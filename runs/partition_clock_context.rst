@@ -127,4 +127,4 @@ Worse than the signed-off top's 0.424 ns. The branch step estimated every partit
 
 The same rebuild missed sign-off in other ways, which have no part in the clock branch: its placement differed from the signed-off top's (the changed inputs were the views' text and the SDC of commit 51a0d86; the cause was not found), the hop repair placed 392 stepping latches against 354, and two latches in a row borrowed into ``scan_tail_0`` (-0.208 ns in every mode but shift at sign-off); the MBIST collar's ``fail[0]`` missed by 0.060 ns after three ECO rounds; four data drivers had 322 to 326 fF against 300 fF; and the SRAM early branch of the tree stage had tapped a full leaf (fanout 9 against 8). The ECO rounds also met the ``RSZ-0074`` stop of the earlier trial (review case C-16). That top's sign-off run was stopped once those misses showed. The branch step was taken back out of ``flow/scripts/unchain.tcl`` (commit e0cacd5); it stands in commit 02bdd36. The views keep their driver.
 
-The top's signed-off layout stays that of commit 4202694's flow. With the partition of this rebuild in it (its GDS merged again), it was signed off again (see the README for the run), and its own clock check reads the partition's part at 0.213 ns (met) and the top's part as before.
+The top's signed-off layout stays that of commit 4202694's flow. With the partition of this rebuild in it (its GDS merged again), it was signed off again: ``signoff run signoff/lyrebird_ceq.toml --record`` from a clean checkout of commit dd635a6 ended ``SIGNOFF PASS lyrebird_ceq: 31 passed`` (setup 0.000 ns, hold +0.031 ns, 227.82 mW). A first run of it was stopped, because the partition's own passing run was not in that build folder: ``lvs`` then stopped with "nothing shows that this macro is clean" and ``drc`` checked the partitions flat, past an hour. With the partition's run linked in, both treated the partition as a black box that passed its own run. The own clock check on this pair reads the partition's part at 0.213 ns (met) and the top's part at 0.424 ns slow and 0.267 ns fast, as before.

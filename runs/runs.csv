@@ -102,3 +102,5 @@ partition_clock_context,both levels,own clock check on that rebuild (partition b
 release_1_0,both levels,CI .ci/run on a clean clone of e0cacd5 (empty HOME; exit 0; 12 minutes),,,,,,
 partition_clock_context,lyrebird_ceq,signoff --record (layout of 4202694's flow with the partition of 02bdd36's flow; clean checkout of dd635a6; SIGNOFF PASS 31 passed),0.000,,0.031,0,0,571750
 partition_clock_context,both levels,own checks on that pair (flat timing; shift; SDF shift; hold buffers; MBIST; X-check; IR sum pass; scan_hops 348 um and clock_tree top 0.424 ns listed misses),0.000,,,,,
+carrier_eco_trial,ceq_carrier,scratch run of the ECO stage that routes again every net of a cell whose pins changed nets (13 such cells; 656 nets to route again against 48; not kept),0.000,,0.025,,0,
+partition_clock_context,lyrebird_ceq,first re-signoff of the signed-off top with the new partition (stopped; the partition's own run was not in that build folder so lvs stopped with an error and drc ran the partitions flat),,,,,,
