@@ -329,13 +329,46 @@ if {$mode eq "flow"} {
     # registers that chain 15 carries see it only as a crossing from clk
     set_false_path -from [get_ports scan_en] -to [get_clocks tck]
 
-    # Scan latches pass data only while scan_en is high, that is in shift at
-    # 40 ns, where sign-off's shift mode times them in full. At the core
-    # period their half-cycle paths into the partitions can't be met and
-    # would take over setup repair, so the flow repairs only their hold.
-    set latches [get_cells -quiet scan_lockup_*]
-    if {[llength $latches]} {
-        set_false_path -setup -from $latches
+    # Scan latches pass data that a flop samples only while scan_en is high,
+    # that is in shift at 40 ns, where sign-off's shift mode times them in
+    # full. At the core period their half-cycle paths into the partitions
+    # can't be met and would take over setup repair, so the flow repairs
+    # only their hold. The exceptions are the latches before a chain's tail
+    # flop, whose scan enable is tied high: the tail samples them in every
+    # mode, sign-off times them at the core period, and so does the flow.
+    # On the top rebuilt at commit 02bdd36 eight stepping latches in a row
+    # before scan_tail_0, all open in the same low half of the clock, missed
+    # by 0.208 ns in every mode but shift, and the flow had not seen them.
+    set timed {}
+    foreach enable [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SCE"] {
+        if {[sta::pin_sim_logic_value $enable] eq "1"} {
+            dict set timed [get_full_name [get_pins -of_objects [get_cells -of_objects $enable] -filter "lib_pin_name == SCD"]] 1
+        }
+    }
+    set loads {}
+    foreach latch [get_cells -quiet scan_lockup_*] {
+        set output [get_pins -of_objects $latch -filter "direction == output"]
+        dict set loads [get_full_name $latch] [lmap load [scan_data_loads [get_nets -of_objects $output]] {
+            if {$load eq "port"} {string cat port} else {get_full_name $load}
+        }]
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        dict for {latch names} $loads {
+            foreach name $names {
+                if {[dict exists $timed $name]} {
+                    dict set timed "$latch/D" 1
+                    dict unset loads $latch
+                    set changed 1
+                    break
+                }
+            }
+        }
+    }
+    set cut [lmap latch [dict keys $loads] {get_cells $latch}]
+    if {[llength $cut]} {
+        set_false_path -setup -from $cut
     }
 }
 

@@ -1,5 +1,11 @@
 # Top scan chains: legs between the partitions, lanes along the band's arms, and the TCK section
 
+# Longest run of stepping latches before a chain's tail
+# The run and the tail's setup share the low half of the core clock, 4.24 ns;
+# at about 0.5 ns a latch five leave over 1 ns for the latches that hop
+# repair adds after legalization.
+set ::scan_tail_run 5
+
 # Lens groups
 # The flops of one leg are shared out among the chains by the ellipse through
 # the leg's two ends that each flop lies on. A flop's height is its offset
@@ -178,6 +184,7 @@ proc stitch_top {block report} {
     set count 16
     set ::scan_steps 0
     set ::scan_sections 0
+    set ::scan_step_flops 0
     scan_obstacles $block
     set south_west [$block findInst u_carrier2]
     set north_west [$block findInst u_carrier0]
@@ -349,7 +356,28 @@ proc stitch_top {block report} {
             walk_partition $block walk $partition $k $clock
         }
         walk_items $block walk [lindex $items 4] $clock $tck_clock
-        walk_flop $block walk [$block findInst scan_tail_$k] $clock
+
+        # The stretch to the tail
+        # The tail's scan enable is tied high, so it samples the stepping
+        # latches before it in every mode, and all of them open in the same
+        # low half of the clock: the run and the tail's setup share 4.24 ns
+        # at the core period, about 0.5 ns a latch. On the top rebuilt at
+        # commit 02bdd36 chain 0 came down 1,038 um from its last flop
+        # through eight latches and missed by 0.208 ns in sign-off. A stretch
+        # that would need more than scan_tail_run latches is cut by scan-only
+        # flops, evenly spaced, each a bit of its chain, so that no run is
+        # longer.
+        set tail [$block findInst scan_tail_$k]
+        set from [lindex $walk 1]
+        set length [distance $from [centre $tail]]
+        set pieces [expr {int(ceil($length / (($::scan_tail_run + 1) * $::scan_hop)))}]
+        for {set piece 1} {$piece < $pieces} {incr piece} {
+            set flop [scan_only_flop $block scan_step_flop_${k}_$piece $clock \
+                [between $from [centre $tail] [expr {double($piece) / $pieces}]]]
+            walk_flop $block walk $flop $clock
+            incr ::scan_step_flops
+        }
+        walk_flop $block walk $tail $clock
 
         lassign $walk net from names
         set elements [llength [lsearch -all -not $names "* segment *"]]
@@ -360,5 +388,5 @@ proc stitch_top {block report} {
         }
     }
     close $file
-    puts "scan: 16 top chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] top elements with $::scan_steps stepping latches, [llength $tck_flops] TCK flops in $::scan_sections sections on chain 15, $held flops held off the chains, legs of $sizes flops for $takers chains"
+    puts "scan: 16 top chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] top elements with $::scan_steps stepping latches and $::scan_step_flops scan-only flops before the tails, [llength $tck_flops] TCK flops in $::scan_sections sections on chain 15, $held flops held off the chains, legs of $sizes flops for $takers chains"
 }

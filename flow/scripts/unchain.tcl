@@ -95,6 +95,55 @@ for {set ring 0} {$ring < 4} {incr ring} {
     }
     puts [format "despreader ring %d: %d buffers, flops clock at %.3f ns against %.3f ns" $ring $added $arrival $target]
 }
+
+# Tree nets over the fanout limit
+# The early SRAM branch taps a tree net by its arrival alone, and on the top
+# rebuilt at commit 02bdd36 it took a leaf that already drove eight flops and
+# latches, 700 um from the branch buffer (fanout 9 against IHP's limit of 8
+# in sign-off). A net over the limit gets a copy of its buffer beside it, fed
+# from the same net, which takes the SRAM branches first and then the
+# farthest pins until the net is within the limit.
+set fanout_limit $::env(CTS_CLUSTER_SIZE)
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+    if {[llength $loads] <= $fanout_limit} continue
+    set source [$driver getInst]
+    set input [[$source findITerm A] getNet]
+    set parent_loads [expr {[llength [$input getITerms]] - 1}]
+    if {![string match sg13g2_buf_* [[$source getMaster] getName]] || $parent_loads >= $fanout_limit} {
+        puts "clock net [$net getName] drives [llength $loads] pins, and its driver [$source getName] is not a buffer or its input net is full: left as it is"
+        continue
+    }
+    lassign [$driver getAvgXY] -> x y
+    set ranked {}
+    foreach pin $loads {
+        lassign [$pin getAvgXY] -> px py
+        set first [string match sram_clock_buf* [[$pin getInst] getName]]
+        lappend ranked [list $pin $first [expr {abs($px - $x) + abs($py - $y)}]]
+    }
+    set ranked [lsort -real -decreasing -index 2 $ranked]
+    set ranked [lsort -integer -decreasing -index 1 $ranked]
+    set moved [lrange $ranked 0 [expr {[llength $loads] - $fanout_limit - 1}]]
+    set name clock_split_[incr split]
+    set copy [odb::dbInst_create $block [$source getMaster] $name]
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $branch
+    foreach entry $moved {
+        set pin [lindex $entry 0]
+        $pin disconnect
+        $pin connect $branch
+    }
+    puts "clock net [$net getName]: [llength $moved] of its [llength $loads] pins moved to $name, a copy of [$source getName]"
+}
+puts "clock nets over the fanout limit of $fanout_limit: $split split"
 global_connect
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
