@@ -9,14 +9,27 @@ source flow/scripts/common.tcl
 # registers read scan_tail_5 0.245 ns early on the routed top of commit
 # 953a618's flow, where sign-off's port skew read 0.514 ns against 0.5 ns,
 # so the spread is 0.2 ns here. Setup is repaired to 0.1 ns, because repair
-# sees the nets of changed cells without their wires, and in a first trial
-# the rerouted paths came back up to 0.21 ns slower than it had estimated.
-set eco [dict create rounds 3 setup_margin 0.1 port_clock_spread 0.2 port_clock_buf sg13g2_buf_2]
+# sees the nets of changed cells without their extracted wires, and in a
+# first trial the rerouted paths came back up to 0.21 ns slower than it had
+# estimated.
+# A driver is sized for its extracted load with cap_margin to spare. The
+# rebuilt top of commit 02bdd36 still missed by 0.060 ns after three rounds,
+# so there are four.
+set eco [dict create rounds 4 setup_margin 0.1 port_clock_spread 0.2 port_clock_buf sg13g2_buf_2 \
+    cap_margin 1.15 slew_limit 1.5 slew_buf sg13g2_buf_4]
 
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Parasitics of changed nets
+# Every net is timed on its extracted wires, read below. A net that repair
+# changes loses them, and with no estimate to fall back on the resizer timed
+# such nets with wire load models, that is with no wire at all (EST-0027 on
+# the rebuilt top of commit 02bdd36). Estimating every net from placement
+# first sets the fallback, and the extracted wires then replace the estimates.
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS)
@@ -57,6 +70,141 @@ proc extract_scaled {tag} {
         close $file
         read_spef -corner $corner $path
     }
+
+    # The slow corner again with the capacitance margin, for the drivers' sizes
+    set scale [expr {[dict get $::corner_scale slow] * [dict get $::eco cap_margin]}]
+    regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled
+    set file [open $::reports/7_eco_${tag}_margin.spef w]
+    puts -nonewline $file $scaled
+    close $file
+}
+
+# Drivers over their capacitance limit
+# repair_design judges a net by its own estimate of the wire. On the rebuilt
+# top of commit 02bdd36 it read four nets of about 880 um across the band
+# (placement estimates 0.57 of the extracted capacitance) as within the limit,
+# resized and buffered nothing, and their and2_1 and buf_1 drivers stayed at
+# 302 to 326 fF against 300 fF in sign-off. Here the slow corner is read with
+# the capacitance margin, and a driver over its limit takes the next drive
+# strength of its cell until none is, then the plain slow corner is read again.
+proc cap_violators {} {
+    utl::redirectStringBegin
+    report_check_types -max_capacitance -violators -no_line_splits -corner slow
+    set text [utl::redirectStringEnd]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[string match "*(VIOLATED)*" $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    return $pins
+}
+
+# The next drive strength of a cell, or nothing
+proc next_drive {master} {
+    if {![regexp {^(sg13g2_.+)_(\d+)$} $master -> family drive]} {
+        return ""
+    }
+    set bigger {}
+    foreach lib_cell [get_lib_cells */${family}_*] {
+        set other [get_property $lib_cell name]
+        if {[regexp "^${family}_(\\d+)\$" $other -> size] && $size > $drive} {
+            lappend bigger [list $other $size]
+        }
+    }
+    if {[llength $bigger] == 0} {
+        return ""
+    }
+    return [lindex [lsort -integer -index 1 $bigger] 0 0]
+}
+
+# Slow edges
+# The same repair left the MBIST collar's fail[0] at -0.060 ns in sign-off,
+# through an o21ai_1 and a nand4_1 that drove 125 fF and 81 fF of band-wide
+# wire with 1.89 ns and 1.69 ns edges, while setup repair had judged those
+# nets on estimates. A net whose edge at the slow corner, read with the
+# capacitance margin, is slower than slew_limit gets the next drive strength
+# of its driver, or a buffer beside a driver that has none. Delay cells are
+# slow by design and stay; so do partitions, macros and clock nets.
+proc slow_drivers {} {
+    set_max_transition [dict get $::eco slew_limit] [current_design]
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -no_line_splits -corner slow
+    set text [utl::redirectStringEnd]
+    set_max_transition 100.0 [current_design]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        set sta_pin [get_pins [lindex $line 0]]
+        set pin [sta::sta_to_db_pin $sta_pin]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] eq "CLOCK"} continue
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || ![string match sg13g2_* $master] || [string match sg13g2_dlygate* $master]} continue
+        set net [get_nets -of_objects $sta_pin]
+        set cell ""
+        foreach other [get_pins -of_objects $net -filter "direction == output"] {
+            if {![get_property $other is_hierarchical]} {
+                set cell [get_full_name [get_cells -of_objects $other]]
+            }
+        }
+        if {$cell eq ""} continue
+        dict set drivers $cell [list $driver [get_full_name $net]]
+    }
+    return $drivers
+}
+
+proc size_for_load {tag} {
+    read_spef -corner slow $::reports/7_eco_${tag}_margin.spef
+    set sized 0
+    set left {}
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set changed 0
+        set left {}
+        foreach name [cap_violators] {
+            set pin [get_pins $name]
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            set next [next_drive $master]
+            if {$next eq ""} {
+                lappend left "$name ($master)"
+                continue
+            }
+            replace_cell [get_full_name $cell] $next
+            puts "drive for load: [get_full_name $cell] $master to $next"
+            incr sized
+            incr changed
+        }
+        if {$changed == 0} break
+    }
+    puts "drive for load: $sized cells sized, [llength $left] drivers left over their limit with the margin: $left"
+
+    set sized 0
+    set buffered 0
+    set buffer_cell [lindex [get_lib_cells */[dict get $::eco slew_buf]] 0]
+    dict for {name entry} [slow_drivers] {
+        lassign $entry driver net
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set next [next_drive $master]
+        if {$next ne ""} {
+            replace_cell $name $next
+            puts "slow edge: $name $master to $next"
+            incr sized
+        } else {
+            lassign [$driver getAvgXY] -> x y
+            set buffer [eco_name slew]
+            insert_buffer -buffer_cell $buffer_cell -net $net \
+                -buffer_name $buffer -net_name ${buffer}_net \
+                -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+            puts "slow edge: $name $master buffered by $buffer"
+            incr buffered
+        }
+    }
+    puts "slow edges: $sized drivers sized, $buffered buffered"
+    read_spef -corner slow $::reports/7_eco_${tag}_slow.spef
 }
 
 # Violators at the slow corner
@@ -264,6 +412,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
 
     # Slew and capacitance, setup, hold
     repair_design -slew_margin 15 -cap_margin 15
+    size_for_load round$round
     repair_timing -setup -setup_margin [dict get $eco setup_margin] -repair_tns 100 -skip_buffer_removal
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 
