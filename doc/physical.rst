@@ -149,7 +149,7 @@ Every partition port is registered at its edge, so a path between the levels is 
      - bounded at 4.0 ns, no hold check
      - an asynchronous input, resynchronized inside
 
-All delays count from the mean clock arrival at the registers, as the sign-off SDC helper gives it. The same budgets stand as ``[[timing.port]]`` entries in ``constraints/ceq_carrier_ports.toml``, which the partition's sign-off configuration includes beside its locked limits. In the flow, ``test_mode`` and ``scan_en`` are left free with a 4.0 ns input delay, so that repair sees the shift paths as well as the functional ones. The scan latches are the exception: their half-cycle paths at the core period would block the hold buffers that the stepping latches behind ``scan_in`` need, so the flow times only their hold, and sign-off's shift mode times them in full at 40 ns. Outside shift ``scan_out`` keeps no setup check, because the top's elements behind it never select its data with ``scan_en`` at 0.
+All delays count from the mean clock arrival at the registers, as the sign-off SDC helper gives it. The same budgets stand as ``[[timing.port]]`` entries in ``constraints/ceq_carrier_ports.toml``, which the partition's sign-off configuration includes beside its locked limits. In the flow, ``test_mode`` and ``scan_en`` are left free with a 4.0 ns input delay, so that repair sees the shift paths as well as the functional ones. The scan latches are the exception: their half-cycle paths at the core period would block the hold buffers that the stepping latches behind ``scan_in`` need, so the flow times only their hold, and sign-off's shift mode times them in full at 40 ns. The latches before a chain's tail flop stay timed in the flow too, because the tail's scan enable is tied high and it samples them in every mode, which sign-off checks at the core period (commit 2f926de; on the top rebuilt at commit 02bdd36, eight such latches in a row missed by 0.208 ns in sign-off, and the flow had not seen them). Outside shift ``scan_out`` keeps no setup check, because the top's elements behind it never select its data with ``scan_en`` at 0.
 
 Top floorplan
 -------------
@@ -400,7 +400,7 @@ Four via columns at the rails, 16 um TopMetal2 straps and taps at the partition 
 Clock structure
 ---------------
 
-Both levels get a buffered tree from their clock pin, built at the clock-tree stage, which follows placement. IHP's fanout limit of 8 binds the tree, so the leaf clusters hold at most 8 sinks and the root is buffered every 100 to 200 um.
+Both levels get a buffered tree from their clock pin, built at the clock-tree stage, which follows placement. IHP's fanout limit of 8 binds the tree, so the leaf clusters hold at most 8 sinks and the root is buffered every 100 to 200 um. The early SRAM branch taps a tree net by its arrival alone, and on the top rebuilt at commit 02bdd36 it took a leaf that already drove eight sinks, 700 um away (fanout 9 in sign-off). The top's rebuffer stage therefore gives any clock net over the limit a copy of its buffer beside it, fed from the same net, which takes the SRAM branches first and then the farthest pins.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +429,7 @@ Global routing uses layer reductions of 0.2 on Metal2 and Metal3 and 0.1 above. 
 
 At the top, global routing takes 5% off every layer. The crowded cells are in the channel under the retimer pair, and with 15% off Metal2 and Metal3 they sent one input-stage net 2.2 mm round the south-east partition (-5.16 ns after repair). At 5% the trial's global route converged in 14 s and repair met setup. After the clock tree, setup repair at the top had strung 40 single-fanout ``rebuffer`` buffers in a row on a side load of ``u_despreader.carrier[1]``, so a stage of its own removes every chain of such buffers and repairs setup again without rebuffering (85 buffers on the trial placement, setup from -1.03 to -0.61 ns). The repair round on extracted wires is the scripted ECO on the routed database at both levels. It buffers far SRAM outputs, mends slew and capacitance, repairs setup and then hold, and gives delay cells to latch inputs that hold repair leaves, all in one incremental route. Setup repair came into the round because detailed routing detours the top's long nets round its macros. On the revision's first routed top the output stage's read of the packet handler, 1.4 mm away, read 0.77 ns worse than at global route, and the round took the extracted flow-mode slack from -1.07 ns to -0.034 ns (the rest on ``scan_en``, which every sign-off mode holds constant). A latch that borrows reads a setup slack of exactly zero at its D pin, so ``repair_timing`` leaves hold misses there (RSZ-0064). The partition's stepping latches right behind ``scan_in`` were such a case, and two ``sg13g2_dlygate4sd1_1`` cells in front of each of the 14 took them from -0.084 ns to +0.064 ns. At the top a last stage follows on extracted wires. It puts antenna diodes first and then repairs slew and capacitance with them in place, because the repair round's diodes come after its electrical repair and had left two retimer data pins at three times their slew limit and two drivers over 300 fF. Up to two more antenna rounds follow while a net is over the ratio, and the top's repairs keep a 30% antenna margin.
 
-The top ends with ECO rounds on its routed database. Our extraction is nominal, while sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, so a round extracts the wires and writes one SPEF per corner with the same scale before it repairs anything. On the routed top of commit 953a618's flow that scale turned the flow's 0.000 ns into -0.630 ns on five band-crossing endpoints. A round buffers SRAM input pins over their slew limit (one retimer data net ran 2.1 mm round the macro for a 420 um span and read 2.30 ns against 0.595 ns), adds a clock buffer in front of any port register more than 0.2 ns before the port registers' mean, and repairs slew, capacitance, setup to 0.1 ns and hold. Unchanged cells are locked while the new and resized ones are legalized, so a round routes only a hundred nets or so again. The margin of 0.1 ns is there because the repair sees the nets of changed cells without their wires, and rerouted paths came back up to 0.2 ns slower than it had estimated. The stage stops after a round that finds nothing, or after three (run record "Top ECO rounds at sign-off's corner scale").
+The top ends with ECO rounds on its routed database. Our extraction is nominal, while sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, so a round extracts the wires and writes one SPEF per corner with the same scale before it repairs anything. On the routed top of commit 953a618's flow that scale turned the flow's 0.000 ns into -0.630 ns on five band-crossing endpoints. A round buffers SRAM input pins over their slew limit (one retimer data net ran 2.1 mm round the macro for a 420 um span and read 2.30 ns against 0.595 ns), adds a clock buffer in front of any port register more than 0.2 ns before the port registers' mean, and repairs slew, capacitance, setup to 0.1 ns and hold. Unchanged cells are locked while the new and resized ones are legalized, so a round routes only a hundred nets or so again. The margin of 0.1 ns is there because the repair sees the nets of changed cells without their extracted wires, and rerouted paths came back up to 0.2 ns slower than it had estimated. Before commit b76e100 the resizer had no estimate at all for such nets and timed them with wire load models, that is with no wire (``EST-0027``); every net is now estimated from placement before the extracted wires are read, so a changed net falls back to its placement estimate. ``repair_design`` judges a net by its own estimate of the wire too, and on the top rebuilt at commit 02bdd36 it left four drivers of 880 um nets across the band at 302 to 326 fF against 300 fF, where placement had estimated 0.57 of the extracted capacitance. A round therefore reads the slow corner once more with 15% more capacitance and gives any driver over its limit the next drive strength of its cell until none is. On that reading a net whose edge is slower than 1.5 ns also gets the next drive strength of its driver, or an ``sg13g2_buf_4`` beside a driver that has none (delay cells, partitions, macros and clock nets stay as they are): the same top's MBIST collar path missed by 0.060 ns through an ``o21ai_1`` and a ``nand4_1`` with 1.89 ns and 1.69 ns edges on band-wide wires, and the rule found 30 such drivers on it. The stage stops after a round that finds nothing, or after four (run record "Top ECO rounds at sign-off's corner scale").
 
 The partition has ECO rounds of the same kind between its hold round and fill (``flow/scripts/eco_carrier.tcl``). Besides slew, capacitance, setup and hold, a round gives every flop on ``clk`` that clocks more than 0.22 ns before the latest flop at the slow corner an ``sg13g2_buf_2`` in front of its clock pin. On the layout of commit ecb782d's flow nine flops clocked 0.10 to 0.15 ns ahead of all the others, two behind the normalizer's clock gate and seven on leaf nets of the register tree, and the skew among the flops read 0.317 ns; one round buffered the nine and routed 48 nets again (run record "Partition clock ECO, a trial on a scratch copy").
 
@@ -488,7 +488,7 @@ A lens group is a thin crescent from one end of the leg to the other. Each flop 
 
 An arm walked in lanes should still have a flop about every hop. An arm of n flops that reaches r um from the leg's start fills n x 125 / 2r lanes at that spacing, so it goes to that many chains, evenly spread over the 16, or to as many as the balance needs when that is more (1.1 n x 16 / N, N being the largest leg's count). For example, an arm of 159 flops that reaches 1,650 um serves 159 x 125 / 3,300 = 6 chains. Every leg but the largest is split evenly among its chains, and the largest makes up each chain's total. The totals are equal to within one flop, with chain 15 short by its TCK registers, so whole chains, segments included, differ by at most a flop.
 
-Chain 15 also takes the rising-edge TCK-domain data registers. They are grouped so that each register lies within a hop of another of its group, and each group joins the leg of chain 15 where it adds the least wire, entered through a lockup latch on ``clk`` and left through one on ``tck``. The TAP controller's state, its instruction register and any falling-edge flop stay off the chains with their scan inputs and enables tied low. ``scan_tail_k`` is a rising-edge scan-only flop beside ``scan_out[k]`` with its data, scan enable and reset tied high (review case R-06). The flops nearest the scan pins are the TAP's, which are not scanned, so the tail flops are added for the chains. Stepping latches fill any hop that is still over the planned length.
+Chain 15 also takes the rising-edge TCK-domain data registers. They are grouped so that each register lies within a hop of another of its group, and each group joins the leg of chain 15 where it adds the least wire, entered through a lockup latch on ``clk`` and left through one on ``tck``. The TAP controller's state, its instruction register and any falling-edge flop stay off the chains with their scan inputs and enables tied low. ``scan_tail_k`` is a rising-edge scan-only flop beside ``scan_out[k]`` with its data, scan enable and reset tied high (review case R-06). The flops nearest the scan pins are the TAP's, which are not scanned, so the tail flops are added for the chains. Stepping latches fill any hop that is still over the planned length. The stretch from a chain's last top flop down to its tail can be a millimetre long, and all its stepping latches open in the same low half of the clock, while the tail samples them in every mode: the run and the tail's setup share 4.24 ns at the core period, about 0.5 ns a latch. A stretch that would need more than five latches is therefore cut by scan-only flops like the tail (``scan_step_flop_K_N``), evenly spaced, each a bit of its chain (three on the placement of commit 2f926de's flow, where the runs before the tails are 3 to 5 latches long against up to 8 before).
 
 Flow
 ----

@@ -294,9 +294,15 @@ proc eco_name {kind} {
 # a few picoseconds. The rounds judge setup without them.
 proc setup_slack {} {
     set worst 1e9
+    set misses {}
     foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] {
         if {[get_full_name [get_property $path startpoint]] in {scan_en test_mode}} continue
         set worst [expr {min($worst, [get_property $path slack])}]
+        lappend misses [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+    foreach miss [lrange [lsort -real -index 0 $misses] 0 7] {
+        puts [format "setup miss %.3f ns: %s to %s" {*}$miss]
     }
     if {$worst == 1e9} {
         set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
