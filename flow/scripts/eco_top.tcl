@@ -135,6 +135,13 @@ proc slow_drivers {} {
     set drivers {}
     foreach line [split $text "\n"] {
         if {![string match "*(VIOLATED)*" $line]} continue
+
+        # A pin's own limit binds where it is tighter. The SRAM inputs' limit
+        # of 0.595 ns is the SRAM step's, and on the rebuild of commit
+        # 5ff637b this step sized two drivers of retimer address pins for it,
+        # whose nets came back from the incremental route at 1.0 pF against
+        # 0.11 pF (-7.4 ns), so only edges slower than slew_limit count here.
+        if {[lindex $line 2] <= [dict get $::eco slew_limit]} continue
         set sta_pin [get_pins [lindex $line 0]]
         set pin [sta::sta_to_db_pin $sta_pin]
         if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] eq "CLOCK"} continue
