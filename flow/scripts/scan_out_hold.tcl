@@ -1,0 +1,126 @@
+# A delay cell between each chain's tail and its scan_out port buffer, on the top's routed database
+
+source flow/scripts/common.tcl
+
+# Why
+# Sign-off times the scan_out ports' hold against the register tree's mean
+# arrival with no output delay. A tail stands beside its pin, and its clock
+# may run up to 0.2 ns before that mean (the ECO rounds' window for port
+# registers), while its clock-to-output and the port buffer take about
+# 0.2 ns at the fast corner. On the top rebuilt at commit 9720616,
+# scan_tail_12 clocked 0.157 ns early there and three scan_out ports missed
+# hold by up to 0.007 ns in every mode. The ECO rounds had read hold at
+# +0.031 ns, because the port budgets' reference register is chosen when the
+# constraints are read, before the rounds' clock buffers and extraction.
+# Setup on these ports keeps over 3 ns at the core period (output delay 0.45
+# of it), so every port buffer gets the smallest delay cell in front of it,
+# behind whatever the tail drives it through (hold repair may have put
+# delay cells there already).
+
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -output_drc $reports/7_scan_out_drc.rpt -verbose 1]
+
+# Cells as routed
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+
+set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0]
+set added 0
+for {set k 0} {[$block findBTerm "scan_out\[$k\]"] ne "NULL"} {incr k} {
+    set buffer [$block findInst scan_out_${k}_buffer]
+    set tail [$block findInst scan_tail_$k]
+    if {$buffer eq "NULL" || $tail eq "NULL"} {
+        error "scan_out\[$k\] has no port buffer or no tail flop"
+    }
+    set input [$buffer findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "scan_out_${k}_buffer has no driver"
+    }
+    puts "scan_out\[$k\]: port buffer driven by [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
+    lassign [$input getAvgXY] -> x y
+    set name scan_out_${k}_delay
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins scan_out_${k}_buffer/A] \
+        -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr added
+}
+puts "scan_out hold: $added delay cells"
+global_connect
+
+# Legalization with every unchanged cell locked, then the touched nets routed again
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "scan_out hold: [dict size $touched] nets to route again, [llength $locked] cells held"
+global_route -end_incremental
+detailed_route {*}$route_args
+for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+    repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    check_placement -verbose
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/7_scan_out_antennas.txt
+if {![design_is_routed]} {
+    error "unrouted nets remain"
+}
+set markers 0
+if {[file exists $reports/7_scan_out_drc.rpt]} {
+    set file [open $reports/7_scan_out_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+puts "scan_out hold: $markers markers"
+if {$markers > 0} {
+    error "the detailed route left $markers markers"
+}
+
+write_db $::env(OUTPUT)
