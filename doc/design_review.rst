@@ -366,7 +366,39 @@ The rebuild of both levels at commit 02bdd36 (run records "The partitions' clock
      - The views take their port registers from the registers on ``clk`` alone (commit e0cacd5): 102 port registers, 2.763 to 2.936 ns at the slow corner on the signed-off top. The partition's views are unchanged by it (byte for byte).
      - the views' log lines; no check reads the top's hand-off Liberty
    * - C-18
-     - The top rebuilt at commit 02bdd36 did not reproduce the signed-off top's placement: its scan table differs throughout and its hop repair placed 392 stepping latches against 354, two of which in a row borrow into ``scan_tail_0`` and miss setup by 0.208 ns in every mode but shift; its ECO rounds left the MBIST collar's ``fail[0]`` at -0.060 ns, four drivers at 322 to 326 fF against 300 fF, and the SRAM early branch on a full leaf (fanout 9).
+     - The top rebuilt at commit 02bdd36 did not reproduce the signed-off top's placement: its scan table differs throughout and it has 392 stepping latches against 354, eight of which in a row before ``scan_tail_0`` miss setup by 0.208 ns in every mode but shift; its ECO rounds left the MBIST collar's ``fail[0]`` at -0.060 ns, four drivers at 322 to 326 fF against 300 fF, and the SRAM early branch on a full leaf (fanout 9).
      - high
-     - None in this pass. The changed inputs of its first stages were the views' text and the SDC of commit 51a0d86, whose constraints in the flow's mode equal the old ones; which of them moved the placement was not found. The signed-off top stays that of commit 4202694's flow, so ``make signoff`` from a clean checkout rebuilds a top that is not the signed-off one.
-     - sign-off ``rebuilt``, ``slack`` and ``electrical`` on the rebuilt top (run stopped)
+     - The changed inputs of its first stages were the views' text (the rebuilt partition's clock insertion) and the SDC of commit 51a0d86; which of them moved the timing-driven placement was not tested. Each of the four misses was taken to its cause instead (C-19 to C-22) and the top was rebuilt from its synthesis at commit 9720616 (run record "The top rebuilt by the committed flow"). With them and a last stage that puts a delay cell in front of every ``scan_out`` port buffer (commit 9e97357; the first sign-off of the rebuild missed output hold there by 0.007 ns), ``signoff run signoff/lyrebird_ceq.toml --record`` from a clean checkout of commit 9e97357 ended ``SIGNOFF PASS lyrebird_ceq: 30 passed`` (setup 0.000 ns, hold +0.033 ns, 228.55 mW, 576,021 um², IR 0.577%, DRC and LVS clean), so the committed flow now gives the signed-off top.
+     - sign-off of the rebuilt top; run record "The top rebuilt by the committed flow"
+
+The causes of C-18 (run record "The top rebuilt by the committed flow") are C-19 to C-22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C-19
+     - The flow's SDC cut setup from every scan latch in the flow's mode, but a chain's tail flop has its scan enable tied high and samples the stepping latches before it in every mode, which sign-off times at the core period. All latches of such a run open at the same falling edge, so the run and the tail's setup share 4.24 ns; eight latches before ``scan_tail_0`` missed by 0.208 ns, and no flow stage had seen the path.
+     - high
+     - The flow's mode keeps the latches before a flop with its scan enable tied high timed, to a fixed point along the run (commit 2f926de); the flow then read the rebuild's path at -0.208 ns, as sign-off did. The top's scan stage cuts a tail stretch that would need more than five latches by scan-only flops, each a bit of its chain (three on the rebuild, runs of 3 to 5 latches). A stretch spaced at the 140 um repair length instead made hop repair add a latch to nearly every hop (ten in a row on chain 2) and was stopped.
+     - sign-off ``slack`` in func, capture, mbist and jtag; the ECO rounds' own setup figure
+   * - C-20
+     - The top's ECO rounds timed every net that repair changed with wire load models, that is with no wire (``EST-0027``), because they read only extracted wires and a changed net loses them; setup repair judged the collar path mended by two pin swaps and it came back at -0.060 ns.
+     - high
+     - Every net is estimated from placement before the extracted wires are read, so a changed net falls back to its estimate (commit b76e100). Over all nets of 5 to 1,000 fF the extracted total is 1.06 to 1.14 times that estimate. The margin of 0.1 ns stays.
+     - the ECO log (no ``EST-0027``); sign-off ``slack``
+   * - C-21
+     - ``repair_design`` judges a net by its own wire estimate, and in every ECO round it reported four drivers of 880 um band-crossing nets repaired while resizing and buffering nothing (placement estimate 0.57 of the extracted capacitance); they stayed at 302 to 326 fF against 300 fF. The collar path's ``o21ai_1`` and ``nand4_1`` drove such wires with 1.89 ns and 1.69 ns edges.
+     - high
+     - Each ECO round reads the slow corner once more with 15% more capacitance, gives a driver over its limit the next drive strength of its cell, and gives a net whose edge is slower than 1.5 ns a stronger driver or an ``sg13g2_buf_4`` beside a driver that has none (commits b76e100 and 9720616). The first version also took the SRAM inputs' own 0.595 ns limit, sized two retimer address drivers, and their nets came back from the incremental route at ten times their capacitance (-7.385 ns); that run was stopped.
+     - sign-off ``electrical`` and ``slack``
+   * - C-22
+     - The shared clock stage's early SRAM branch taps a tree net by its arrival alone, and took a leaf that already drove eight sinks, 700 um away (fanout 9 against IHP's 8).
+     - medium
+     - The top's rebuffer stage gives a clock net over the limit a copy of its buffer, fed from the same net, which takes the SRAM branches first (commit 2f926de). The shared stage is unchanged, since a change there would build the signed-off partition's tree again.
+     - sign-off ``electrical`` (``max_fanout``)

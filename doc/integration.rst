@@ -130,7 +130,7 @@ Clocks
      - 25 MHz, asynchronous to ``clk``
      - the chip's JTAG port
 
-The Liberty model gives the insertion delay from the ``clk`` pin to the block's registers, and the chip's tree should balance the block against the front end and the decoder with it. Sign-off of the routed levels gives these mean arrivals at the registers:
+The Liberty model gives the insertion delay from the ``clk`` pin to the block's registers, and the chip's tree should balance the block against the front end and the decoder with it. Sign-off of the routed levels gives these mean arrivals at the registers (the top as the flow of commit 9e97357 rebuilt it, with the partition of commit 02bdd36's flow):
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +140,13 @@ The Liberty model gives the insertion delay from the ``clk`` pin to the block's 
      - typical
      - fast
    * - ``lyrebird_ceq``, ``clk``
-     - 3.506 ns
-     - 2.221 ns
-     - 1.521 ns
+     - 3.358 ns
+     - 2.143 ns
+     - 1.476 ns
    * - ``lyrebird_ceq``, ``tck``
-     - 0.996 ns
-     - 0.627 ns
-     - 0.423 ns
+     - 1.205 ns
+     - 0.759 ns
+     - 0.513 ns
    * - ``ceq_carrier``, ``clk``
      - 2.070 ns
      - 1.304 ns
@@ -264,4 +264,4 @@ Both levels end SIGNOFF PASS (run record "Top ECO rounds at sign-off's corner sc
 - flat timing of the top with its partitions, which the project checks itself (setup and hold met in every mode at both corners, no setup path left through the partitions' ``scan_in`` pins outside shift). Sign-off times the top with the partitions' views, whose clock insertion is measured behind a strong buffer at the partition's clock port; behind the top's tree, which drives two partitions from one buffer over a long wire, the partitions' port registers clock about 0.3 ns later than the views say at the slow corner (run record "The partitions' clock in the top's context"), and the flat check, which links the partitions' netlists, is the one that sees that;
 - timing checks in simulation: the project's scan shift with routed delays from SDF (both levels, slow and fast corners) runs in Icarus, which has no timing checks, so it shows that every chain shifts with those delays but not its setup or hold margin, and MBIST was simulated without SDF.
 
-Two of the project's own checks still fail on the routed top: scan hops at the chain ends over 150 um, and the skew between the top's port flops and the partitions' port registers at the slow corner (0.424 ns against the plan's 0.30 ns). Sign-off's shift mode meets timing at the 40 ns shift period with those hops, and the project's flat timing meets setup and hold with that skew in every mode.
+Two of the project's own checks still fail on the routed top: scan hops over 150 um on five chains (up to 691 um, through a hold delay cell), and the skew between the top's port flops and the partitions' port registers at the slow corner (0.399 ns against the plan's 0.30 ns). Sign-off's shift mode meets timing at the 40 ns shift period with those hops, and the project's flat timing meets setup and hold with that skew in every mode.

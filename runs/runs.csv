@@ -79,7 +79,7 @@ top_eco_rounds,lyrebird_ceq,signoff,0.000,,0.031,0,0,571750
 top_eco_rounds,lyrebird_ceq,signoff (repeated on commit f8c4e5c with the new bench run; record check passes),0.000,,0.031,0,0,571750
 sdf_shift,both levels,own check (scan shift with SDF at slow and fast; commit 2b1a5e8),,,,,,
 top_eco_rounds,ceq_carrier,signoff (repeated on commit acf4799 with +test=zeroing; build/signoff/ceq_carrier_b),0.000,,0.018,0,0,613211
-top_eco_rounds,lyrebird_ceq,signoff function checks only (commit acf4799; bench 16 of 16, mutants 90%, gate-level 24 of 24),,,,,,
+top_eco_rounds,lyrebird_ceq,signoff function checks only (commit acf4799; bench 16 of 16; mutants 90%; gate-level 24 of 24),,,,,,
 top_eco_rounds,both levels,own checks on the ECO'd top (flat timing met but its scan_in item fails; clock_tree 0.424 ns; scan_hops 348 um; the rest pass),0.000,,0.017,,,
 partition_rebuild_empty,ceq_carrier,final (make from an empty build folder; DEF equal to the signed-off one),,,,,0,
 partition_release,ceq_carrier,signoff --release,0.000,,0.018,0,0,613211
@@ -104,3 +104,10 @@ partition_clock_context,lyrebird_ceq,signoff --record (layout of 4202694's flow 
 partition_clock_context,both levels,own checks on that pair (flat timing; shift; SDF shift; hold buffers; MBIST; X-check; IR sum pass; scan_hops 348 um and clock_tree top 0.424 ns listed misses),0.000,,,,,
 carrier_eco_trial,ceq_carrier,scratch run of the ECO stage that routes again every net of a cell whose pins changed nets (13 such cells; 656 nets to route again against 48; not kept),0.000,,0.025,,0,
 partition_clock_context,lyrebird_ceq,first re-signoff of the signed-off top with the new partition (stopped; the partition's own run was not in that build folder so lvs stopped with an error and drc ran the partitions flat),,,,,,
+top_rebuild,lyrebird_ceq,placement with the tail stretch's latches at 140 um (hop repair then added a latch to nearly every hop: chain 2 had ten in a row; stopped at the clock tree stage),,,,,,
+top_rebuild,lyrebird_ceq,scratch ECO rounds on the antenna database of the 02bdd36 rebuild with the new SDC (round 2 -0.978 ns; stopped in round 3),,,,,,
+top_rebuild,lyrebird_ceq,ECO rounds of commit 5ff637b on the rebuild (slow-edge rule took the SRAM pins' limit; round 2 -7.385 ns on retimer A_ADDR[1]; stopped),-7.385,,0.027,,,
+top_rebuild,lyrebird_ceq,ECO rounds of commit 9720616 (round 4: setup 0.000 ns by borrowing; hold 0.031 ns; no SRAM pin over its slew limit; 0 markers),0.000,,0.031,,0,
+top_rebuild,lyrebird_ceq,signoff --record (clean checkout of 2c6e5a9; stopped after slack failed output hold at scan_out[12] by 0.007 ns at the fast corner),-0.007,,,,,
+top_rebuild,lyrebird_ceq,signoff --record (top rebuilt by the flow of 9e97357 with the partition of 02bdd36's flow; clean checkout of 9e97357; SIGNOFF PASS 30 passed),0.000,,0.033,0,0,576021
+top_rebuild,both levels,own checks on that pair (xcheck; shift; hold buffers; MBIST; flat timing; IR sum pass; scan_hops 691 um and clock_tree top 0.399 ns listed misses),0.000,,0.039,,,
