@@ -76,4 +76,4 @@ After release 1.0
 
 The partition was rebuilt from its hold round with its clock ECO stage in its chain (commit 02bdd36), which closes the partition's part of ``clock_tree`` (0.213 ns at the slow corner), and signed off again with ``--record`` (SIGNOFF PASS, 30 passed). The top keeps the layout of commit 4202694's flow, with the new partition merged into its GDS, and was signed off again with it (SIGNOFF PASS lyrebird_ceq, 31 passed, with ``--record``, from a clean checkout of commit dd635a6; hold +0.031 ns, 227.82 mW), and the summed IR drop passes (0.685% VDD, 0.698% VSS at 1.25 times the peak). The own checks on the pair: flat timing, scan shift (also with SDF delays), hold buffers, MBIST the reset X-check and the summed IR drop pass; scan hops and the top's part of the clock check stay listed misses (348 um; 0.424 ns). The top's hand-off Liberty views were written again, since they had put the ``tck`` half period into the ``clk`` insertion (review case C-17). A rebuild of the top at commit 02bdd36 did not reproduce its placement and missed sign-off (review case C-18), so ``make signoff`` from a clean checkout does not give the signed-off top.
 
-The top's flow was then mended at the four causes of that rebuild's misses (review cases C-19 to C-22) and given a delay cell in front of every ``scan_out`` port buffer, and the top was rebuilt from its synthesis by the flow of commit 9e97357: SIGNOFF PASS lyrebird_ceq, 30 passed, with ``--record``, from a clean checkout of that commit (setup 0.000 ns, hold +0.033 ns, 228.55 mW, 576,021 um², IR 0.577%). The committed flow now gives the signed-off top (run record "The top rebuilt by the committed flow"). The own checks on the new pair: flat timing, scan shift, hold buffers, MBIST, the reset X-check and the summed IR drop (0.722% VDD, 0.657% VSS) pass; scan hops (691 um, through a hold delay cell, on chains 4 to 7) and the top's part of the clock check (0.399 ns) stay listed misses. The SDF shift check on the new top had not ended when these notes were written. No new release was made.
+The top's flow was then mended at the four causes of that rebuild's misses (review cases C-19 to C-22) and given a delay cell in front of every ``scan_out`` port buffer, and the top was rebuilt from its synthesis by the flow of commit 9e97357: SIGNOFF PASS lyrebird_ceq, 30 passed, with ``--record``, from a clean checkout of that commit (setup 0.000 ns, hold +0.033 ns, 228.55 mW, 576,021 um², IR 0.577%). The committed flow now gives the signed-off top (run record "The top rebuilt by the committed flow"). The own checks on the new pair: flat timing, scan shift (also with SDF delays), hold buffers, MBIST, the reset X-check and the summed IR drop (0.722% VDD, 0.657% VSS) pass; scan hops (691 um, through a hold delay cell, on chains 4 to 7) and the top's part of the clock check (0.399 ns) stay listed misses. No new release was made.

@@ -40,7 +40,7 @@ Figures name their run records in `runs/` and the commit whose flow made them: t
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed with `--record` (layout of commit 02bdd36's flow, from a clean checkout of that commit); setup 0.000 ns (latch time borrowing), hold +0.031 ns, power 50.26 mW, cell area 613,509 um², IR 0.123%, DRC and LVS clean. The layout of commit ecb782d's flow before it: 30 passed, and with `--release` 31 passed (commit 51a0d86) | signed off |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed with `--record` (the top rebuilt by the flow of commit 9e97357 with the partition of commit 02bdd36's flow, from a clean checkout of commit 9e97357); setup 0.000 ns (latch time borrowing), hold +0.033 ns, power 228.55 mW, cell area 576,021 um², IR 0.577%, DRC and LVS clean. The earlier top (layout of commit 4202694's flow): 31 passed with `--record` (commit dd635a6). With the partition of commit ecb782d's flow: 31 passed with `--record` (commit 8044dcb), 32 passed (commits f8c4e5c and 70a96e1), and with `--release` 32 passed (commit 70a96e1) | signed off |
 | MBIST | March C- on 18 macros within 20,000 cycles on routed netlists | clean run done in 10,445 cycles on the hand-off netlists of both levels, and the faulty-macro run names macro 11 (`scripts/own_mbist.py`, rebuilt top of commit 9e97357) | met |
-| scan shift on the routed netlists | every chain shifts | every chain of both levels returns its pattern after exactly its length, with every element in the place that the hand-off scan table gives it (routed databases, `scripts/own_shift.py`, rebuilt top of commit 9e97357); with routed delays from SDF at the slow and fast corners in Icarus, which has no timing checks (`scripts/own_sdf_shift.py`, `runs/sdf_shift.rst`), on the earlier signed-off top (its run on the rebuilt top had not ended at this commit) | met |
+| scan shift on the routed netlists | every chain shifts | every chain of both levels returns its pattern after exactly its length, with every element in the place that the hand-off scan table gives it (routed databases, `scripts/own_shift.py`, rebuilt top of commit 9e97357); with routed delays from SDF at the slow and fast corners in Icarus, which has no timing checks (`scripts/own_sdf_shift.py`, `runs/sdf_shift.rst`), on the rebuilt top too (SDF SHIFT PASS, commit 9e97357) | met |
 | mutants | 26 of 30 and 14 of 20 | partition 93.3% (28 of 30) with its own bench, 86.7% (26 of 30) by the design's bench alone, which binds at a release (the `+test=zeroing` run catches mutant 15); control 90% | met |
 | coverage (RTL lines, branches) | 90%, 90% | partition 99.7%, 97.4% | met |
 | three-lane partition (R-07) | 43 cycles, one pass, bit-exact | 43, 1, bit-exact (`tests/lanes3`) | met |
@@ -100,6 +100,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-tests, the testbench, coverage and the mutants at both levels, the three-lane test, the partition's flow through global placement with its floorplan check, the top's synthesis and the early sign-off run of both levels. It took 12 minutes in a clean clone of commit e0cacd5 with an empty HOME (exit 0), on 15 cores shared with a sign-off run.
+It runs the model's self-tests, the testbench, coverage and the mutants at both levels, the three-lane test, the partition's flow through global placement with its floorplan check, the top's synthesis and the early sign-off run of both levels. It took 13 minutes in a clean clone of commit c5cb791 with an empty HOME (exit 0), on 15 cores shared with an own-check run.
 
 Other targets: `make signoff` builds both levels to GDS and their hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of every mode, in `build/handoff/`), runs the full sign-off of each and the own checks (`make own-checks`); `make vectors` rewrites `tests/cases/`, `make bench` runs the testbench alone, `make flow-place` takes both levels through placement and the top's global route, `make check-floorplan` checks both placed levels, `make flow-pictures` draws the placed pictures and `make carrier-picture top-picture` the routed ones. Build output goes to `build/`.
