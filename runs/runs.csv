@@ -111,3 +111,6 @@ top_rebuild,lyrebird_ceq,ECO rounds of commit 9720616 (round 4: setup 0.000 ns b
 top_rebuild,lyrebird_ceq,signoff --record (clean checkout of 2c6e5a9; stopped after slack failed output hold at scan_out[12] by 0.007 ns at the fast corner),-0.007,,,,,
 top_rebuild,lyrebird_ceq,signoff --record (top rebuilt by the flow of 9e97357 with the partition of 02bdd36's flow; clean checkout of 9e97357; SIGNOFF PASS 30 passed),0.000,,0.033,0,0,576021
 top_rebuild,both levels,own checks on that pair (xcheck; shift; hold buffers; MBIST; flat timing; IR sum pass; scan_hops 691 um and clock_tree top 0.399 ns listed misses),0.000,,0.039,,,
+top_rebuild,lyrebird_ceq,scratch rebuffer stage on the CTS database of the 02bdd36 rebuild (clknet_leaf_355_clk_regs over the fanout limit split; 1 pin moved to clock_split_1),,,,,,
+top_rebuild,both levels,CI .ci/run on a clean clone of 9720616 (empty HOME; exit 0),,,,,,
+top_rebuild,both levels,CI .ci/run on a clean clone of c5cb791 (empty HOME; exit 0; 13 minutes),,,,,,

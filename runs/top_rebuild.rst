@@ -81,3 +81,5 @@ Figures (``runs/signoff.csv``): setup 0.000 ns (time borrowing at stepping latch
 Own checks on the pair (``make own-checks`` on the routed databases and hand-off netlists, commit 9e97357): reset X-check, scan shift (20,389 elements of the top in place), hold buffers (top 3.01% of cell area, 1,046 cells; partition 0.64%), MBIST, flat timing (setup and hold met in every mode at both corners, hold +0.039 ns fast, +0.160 ns between the levels) and the summed IR drop (0.722% VDD, 0.657% VSS at 1.25 times the peak; run again once sign-off's report was there, since the first call found none and failed) pass. Two stay listed misses: ``clock_tree`` (top part 0.399 ns slow against 0.30 ns, 0.211 ns fast) and ``scan_hops`` (chains 0 to 3 and 8 to 14 have no hop over 150 um; chains 4 to 7 have hops of 604 to 691 um and chain 15 one of 160 um; the longest runs through a hold delay cell that hold repair put 260 um from the two flops, 72 um apart, that it joins). The SDF shift check passes too: every chain of both levels returns its pattern after exactly its length at the slow and fast corners (``SDF SHIFT PASS``; Icarus has no timing checks). The ``make own-checks`` call itself ended with status 2 because of that first IR-sum call.
 
 What was not run: ``make signoff`` from an empty build folder in one go (the partition's stages were found up to date, and the top's stages ran in one build folder across several starts of ``make``, each after a committed change); the trial ECO on the old placement to its end.
+
+Clean-clone CI (``.ci/run`` with an empty HOME) passed at commit 9720616 and again at commit c5cb791 (exit 0, 13 minutes); the SDC's new flow-mode rule does not touch the sign-off modes that CI's early runs read.
