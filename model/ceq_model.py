@@ -117,6 +117,12 @@ WALSH16 = np.array([walsh(16, code) for code in range(16)])
 WALSH128 = np.array([walsh(128, code) for code in range(128)])
 
 
+def mac_cover(index):
+    """Walsh cover of MAC index i (IS-856, forward MAC channel): W128 of floor(i / 2),
+    sent on I for even i and on Q for odd i."""
+    return WALSH128[index // 2]
+
+
 # Datapath arithmetic
 
 def regressors(samples_i, samples_q, periods):
@@ -192,7 +198,7 @@ def data_symbols(v_i, v_q):
 
 
 def mac_symbol(chips, index):
-    return sat(rnd(int(WALSH128[index] @ chips), 5), 12)
+    return sat(rnd(int(mac_cover(index) @ chips), 5), 12)
 
 
 def data_word(carrier, code, value_i, value_q):

@@ -3,7 +3,7 @@
 import numpy as np
 
 from ceq_model import (HALF_SLOT, MAC_FIRST, MAC_HALF, MAC_SECOND, PILOT_CHIPS, PILOT_FIRST, PN_TAPS_I,
-                       PN_TAPS_Q, WALSH16, WALSH128, is_data_chip, pack_sample, pn_step)
+                       PN_TAPS_Q, WALSH16, is_data_chip, mac_cover, pack_sample, pn_step)
 
 ROLLOFF = 0.22
 PULSE_SPAN = 8
@@ -100,7 +100,7 @@ class ForwardLink:
                 position = index - MAC_FIRST if index < PILOT_FIRST else index - MAC_SECOND + MAC_HALF
                 amplitude = PILOT_AMPLITUDE / np.sqrt(max(len(self.mac_indices), 1))
                 for sign, mac_index in zip(self.mac[slot], self.mac_indices):
-                    value = sign * amplitude * WALSH128[mac_index, position]
+                    value = sign * amplitude * mac_cover(mac_index)[position]
                     chips[chip] += value if mac_index % 2 == 0 else 1j * value
         return chips
 

@@ -524,8 +524,9 @@ def mac():
     switch point with one burst instead, and the set before the switch is the zeroed
     one. Carrier 0 is anchored at chip 398, so its MAC symbol spans chips 400 to 463
     and 560 to 623 and both halves must be filtered with the newly trained set. The 16
-    slots hold index pairs i and i + 64, whose Walsh codes differ only in the sign of
-    the second half, most of them idle in the channel. Carrier 1 is anchored at chip
+    slots hold MAC indices of both parities, among them 1, 2, 3 and 5 (IS-856 covers
+    them with W128 codes 0, 1, 1 and 2, 1 and 3 on Q), and index pairs i and i + 64,
+    whose covers differ in sign on half of each burst; some are idle in the channel. Carrier 1 is anchored at chip
     448, the last anchor whose burst trains, and its MAC symbol is skipped because chip
     400 lies before the anchor. MAC_COUNT written with 20 and 17 reads back 16 and sets
     MAC_CLAMP. A MAC_INDEX and a MAC_COUNT write after chip 400 was despread apply only
@@ -535,14 +536,14 @@ def mac():
     chips = length // CHIP + 20
     segment = Segment()
     paths = [[(0.1, -0.2 + 0.8j), (1.2, 0.5 + 0.2j), (3.3, -0.2j)], [(0.9, 0.7 + 0.3j), (2.4, -0.4 + 0.1j)]]
-    active = (3, 10, 36, 70, 101, 127)
+    active = (1, 2, 3, 5, 10, 36, 70, 101, 127)
     link0 = link_for(600, chips, 4, 398, mac=active, paths=paths)
     link1 = link_for(601, chips, 9, 448, mac=active)
     carrier0 = Carrier(0, link0)
     carrier1 = Carrier(1, link1)
     carrier0.stream(segment, 1, carrier0.chip_before(length - 300))
     carrier1.stream(segment, 1, carrier1.chip_before(length - 300))
-    slots = (3, 67, 10, 74, 36, 100, 70, 6, 101, 37, 127, 63, 0, 64, 45, 109)
+    slots = (3, 67, 10, 74, 36, 100, 70, 1, 101, 2, 127, 5, 0, 64, 45, 109)
     cycle = carrier0.configure(segment, 110, 4, 0x70, 0x40, (20, slots))
     cycle = carrier1.configure(segment, cycle, 9, 0x70, 0x40, (17, slots))
     cycle = segment.packets(cycle, [write_packet(TOP, MAC_COUNT_BASE + 2, 16),

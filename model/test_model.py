@@ -97,10 +97,18 @@ def test_walsh_despreading_separates_codes():
         out_i, out_q = model.data_symbols(chips_i, chips_q)
         assert out_i[code] == 48 and out_q[code] == -112
         assert not np.delete(out_i, code).any() and not np.delete(out_q, code).any()
-    for index in (1, 64, 65, 127):
-        chips = 32 * model.WALSH128[index]
+    for index in (1, 2, 3, 5, 64, 65, 127):
+        chips = 32 * model.mac_cover(index)
         assert model.mac_symbol(chips, index) == 128
         assert model.mac_symbol(chips, index ^ 64) == 0
+        assert model.mac_symbol(chips, index ^ 1) == 128
+        assert model.mac_symbol(chips, index ^ 2) == 0
+
+
+def test_mac_cover_is856():
+    # IS-856 forward MAC channel: index i is covered by W128 of floor(i / 2)
+    for index, code in ((0, 0), (1, 0), (2, 1), (3, 1), (5, 2), (64, 32), (127, 63)):
+        assert np.array_equal(model.mac_cover(index), model.WALSH128[code])
 
 
 # NLMS
@@ -223,7 +231,7 @@ def test_chips_and_symbols_match_scalar_arithmetic():
         total = 0
         for position in range(128):
             period = 10 + position if position < 64 else 10 + 160 + position - 64
-            sign = -1 if bin(index & position).count("1") % 2 else 1
+            sign = -1 if bin((index >> 1) & position).count("1") % 2 else 1
             total += sign * descrambled(period)[index % 2]
         word = symbols[500 + CHIP * (10 + 160 + slot) + RELEASE]
         assert word == model.mac_word(0, slot, model.sat((total + 16) >> 5, 12))

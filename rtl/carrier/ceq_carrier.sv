@@ -657,15 +657,24 @@ module ceq_carrier #(
 
     // NLMS loop bound: the last product of a pilot chip is registered one edge
     // before product_last is seen, and every lane registers g on the edge that
-    // ends the cycle of load_error. The age counter exists for the assertions
-    // only and leaves synthesis with them.
+    // ends the cycle of load_error. A stop or an anchor ends a training, and
+    // with it the loop: its capture may be cancelled, or an error already in
+    // flight may still load, so the checks rest from a stop or anchor until
+    // the next product_last. The counter exists for the assertions only and
+    // leaves synthesis with them.
     logic [2:0] loop_age;
+    logic       loop_watched;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            loop_age <= '0;
+            loop_age     <= '0;
+            loop_watched <= 1'b0;
+        end else if (anchor || sample_stop) begin
+            loop_age     <= '0;
+            loop_watched <= 1'b0;
         end else if (product_last) begin
-            loop_age <= 3'd1;
+            loop_age     <= 3'd1;
+            loop_watched <= 1'b1;
         end else if (load_error) begin
             loop_age <= '0;
         end else if (loop_age != 3'd0) begin
@@ -674,7 +683,7 @@ module ceq_carrier #(
     end
 
     always_ff @(posedge clk) begin
-        if (load_error) begin
+        if (load_error && loop_watched) begin
             nlms_loop_closed: assert (loop_age != 3'd0 && loop_age <= 3'd5);
         end
         if (loop_age != 3'd0) begin

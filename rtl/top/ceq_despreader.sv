@@ -116,6 +116,8 @@ module ceq_despreader (
     logic [6:0]            next_index;
     logic                  next_enable;
     logic                  next_sign;
+    logic [4:0]            held_count;
+    logic [4:0]            look_count;
 
     assign look_carrier = selecting ? chosen : carrier;
     assign look_slot = selecting ? 4'd0 : slot + 4'd1;
@@ -126,10 +128,14 @@ module ceq_despreader (
     assign look_table = mac_index[look_carrier];
     assign table_index = look_table[look_slot];
 
+    // A half-slot's slot enables follow one MAC_COUNT value: the one read
+    // with slot 0 of its first MAC chip, held for the other 15 slots
+    assign look_count = selecting ? mac_count[chosen] : held_count;
+
     always_comb begin
         if (look_mac && look_first) begin
             next_index = table_index;
-            next_enable = 5'(look_slot) < mac_count[look_carrier];
+            next_enable = 5'(look_slot) < look_count;
         end else begin
             next_index = look_fields[6:0];
             next_enable = look_fields[7];
@@ -138,7 +144,9 @@ module ceq_despreader (
         if (!look_mac) begin
             next_sign = ^(look_slot & look_position[3:0]);
         end else begin
-            next_sign = !look_first && ^(next_index & look_position);
+            // MAC index i is covered by W128 of floor(i / 2) (IS-856, forward
+            // MAC channel): on I for even i and on Q for odd i
+            next_sign = !look_first && ^(next_index[6:1] & look_position[5:0]);
         end
     end
 
@@ -158,8 +166,10 @@ module ceq_despreader (
             look_index <= 7'd0;
             look_enable <= 1'b0;
             look_sign <= 1'b0;
+            held_count <= 5'd0;
         end else begin
             if (selecting) begin
+                held_count <= mac_count[chosen];
                 busy <= 1'b1;
                 carrier <= chosen;
                 slot <= 4'd0;
