@@ -203,8 +203,8 @@ TAP and test registers
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary register, since the chip's own boundary scan covers the block's pins. It is placed on the chip's JTAG chain, or selected by the chip's TAP, like any other 1149.1 TAP. The instructions, the IDCODE value, the MBIST registers and the macro indices are given in the interface (section "Test access port"). A memory test runs as follows.
 
-1. Load MBIST_CTRL and update it with 1. The run starts on that rising edge.
-2. Load MBIST_STATUS and capture it until busy reads 0. A change of status shows in the capture within 8 ``tck`` cycles.
+1. After ``clk`` edge 2 of the ``rst_n`` release, load MBIST_CTRL and update it with 1. The run starts on that rising edge. A run bit set before edge 2 counts as left at 1 and starts no run (interface, section "Resets").
+2. Load MBIST_STATUS and capture it until done reads 1. A change of status shows in the capture within 8 ``tck`` cycles, so a capture taken just after the update can still show busy at 0.
 3. done at 1 and fail at 0 mean all 18 macros passed. Otherwise the fail map and the first failing macro name the macros that failed.
 4. To run again, update MBIST_CTRL with 0 and then with 1.
 
@@ -217,9 +217,9 @@ Reset sequence
 
 1. Hold ``rst_n`` and ``trst_n`` low for at least their minimum lengths, with ``clk`` running.
 2. Release ``trst_n`` with ``tms`` high.
-3. Release ``rst_n``. Input words are accepted from the second ``clk`` edge at which it is seen high.
+3. Release ``rst_n``. If edge 0 is the first ``clk`` edge at which it is seen high, input words are accepted from edge 2 on.
 4. Write each carrier's registers (``MU``, ``TARGET``, ``PN_I``, ``PN_Q``) and the top's ``MAC_COUNT`` and ``MAC_INDEX`` registers.
-5. At least 100 cycles after the release, send the start commands.
+5. Send the start commands from edge 102 on.
 
 The block zeroes its tap memories by itself after reset, so no memory needs to be written from outside. The zeroing shows in bit 2 of each carrier's ``STATUS`` and ends before the starts are admitted (interface, section "Resets").
 
@@ -231,7 +231,7 @@ The block finds each carrier's chip timing from its start command alone, so the 
 - Each carrier's on-time sample of chip n + 1 is accepted exactly 96 cycles after that of chip n, and its half-late sample follows in the same 96-cycle window.
 - A carrier's start command is sent after the half-late sample of one chip and before the on-time sample of the next, and its chip index (0 to 1023 within the half-slot) names that next chip.
 - The anchors of running carriers lie in cycles that differ modulo 96. An anchor a multiple of 96 cycles from another running carrier's is refused, the carrier's bit in ``CLASH`` is set, and the carrier stays stopped. Spreading the four carriers' samples over the chip period, for example 24 cycles apart, keeps clear of this.
-- No start is sent within 100 cycles of the release of ``rst_n`` or of the end of an MBIST run.
+- No start command is accepted before edge 102 after the release of ``rst_n``, during an MBIST run or within 100 cycles of its end, because such a start is refused and counts in ``REFUSED``.
 - ``PN_I`` and ``PN_Q`` are written before the start, because a write to a running carrier applies only at its next start.
 
 After the starts, ``CARRIERS``, ``CLASH`` and ``REFUSED`` read back through a read packet show whether every carrier is running. A start to a running carrier restarts it and discards its symbols in flight.

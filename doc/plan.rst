@@ -390,9 +390,9 @@ A data symbol that starts at period m gives 16 soft symbols, one for each Walsh 
     S_k = sum over c = 0 .. 15 of W16_k[c] * v_{m+c}
     out = (sat12(rnd_4(S_k.I)), sat12(rnd_4(S_k.Q)))
 
-MAC slot j with MAC index i = ``MAC_INDEX[c][j]`` uses the I part of v for even i and the Q part for odd i. With the 128 MAC chips of the half-slot numbered c = 0 to 127 (chip indices 400 to 463, then 560 to 623) and W128_i[c] = (-1)^popcount(i AND c):
+MAC slot j with MAC index i = ``MAC_INDEX[c][j]`` is covered by the 128-ary Walsh function of floor(i / 2), on the I part of v for even i and on the Q part for odd i, as in IS-856 (3GPP2 C.S0024, *cdma2000 High Rate Packet Data Air Interface Specification*, section "Forward MAC Channel"). With the 128 MAC chips of the half-slot numbered c = 0 to 127 (chip indices 400 to 463, then 560 to 623) and W128_w[c] = (-1)^popcount(w AND c):
 
-    M_j = sum over c of W128_i[c] * v_c (I or Q part)
+    M_j = sum over c of W128_{floor(i/2)}[c] * v_c (I part for even i, Q part for odd i)
     out = (sat12(rnd_5(M_j)), 0)
 
 The despreading delay d is 8 chips. A data symbol is written to the retimer by the time of its chip 15 plus D + d = 448 chips, and a MAC symbol by chip 623 + 448 = 1071, one chip before its first release.
@@ -574,7 +574,7 @@ Every input and output of ``ceq_carrier`` is registered at its edge (except ``cl
      - 4
      - sticky fail bit of each macro: ring 0, ring 1, tap 0, tap 1
 
-The top sends ``smp_start`` only for an anchor it has accepted (free phase, outside the refusal windows), so the partition never refuses an anchor. ``smp_stop`` is also sent for every carrier at the start of an MBIST run. The partition zeroes its taps after reset, when ``bist_en`` falls and at every anchor, which takes 64 cycles and ends long before the taps are first read. The top's 100-cycle refusal window after reset and after a run covers the zeroing.
+The top sends ``smp_start`` only for an anchor it has accepted (its start command accepted outside the refusal windows and its phase free), so the partition never refuses an anchor. ``smp_stop`` is also sent for every carrier at the start of an MBIST run. The partition zeroes its taps after reset, when ``bist_en`` falls and at every anchor, which takes 64 cycles and ends long before the taps are first read. The top's 100-cycle refusal window after reset and after a run covers the zeroing.
 
 Top units
 ---------
@@ -616,7 +616,7 @@ Top units
      - the top lockup latches and the last flop of each chain beside its ``scan_out`` pin
      - spine and band
 
-A start command stays pending until the next sample of its carrier, and the input stage judges the start when that sample arrives. The start is refused (``REFUSED``) if the sample falls in a refusal window, and refused with the carrier's ``CLASH`` bit if the sample's cycle lies a multiple of 96 cycles from the anchor of another running carrier. Otherwise the sample goes to the partition with ``smp_start`` and the command's chip index. A later start for the same carrier replaces a pending one, and a stop or the start of an MBIST run cancels it.
+The input stage judges a start command as it arrives, and refuses it at once (``REFUSED``) if the command was accepted in a refusal window, wherever the carrier's next sample falls. A start that is not refused stays pending until the next sample of its carrier, and only the clash is judged there. The start is refused with the carrier's ``CLASH`` bit, and counted in ``REFUSED``, if the sample's cycle lies a multiple of 96 cycles from the anchor of another running carrier. Otherwise the sample goes to the partition with ``smp_start`` and the command's chip index. A later start for the same carrier replaces a pending one, and a stop or the start of an MBIST run cancels it.
 
 The descrambler takes its PN state at the anchor, as the partition does, so a write of ``PN_I`` or ``PN_Q`` to a running carrier applies at its next start at both levels. The despreader must accept one equalized chip in every cycle, from any carrier, because the clash rule keeps the carriers' chips in distinct cycles but not apart, and two carriers' chips can arrive in consecutive cycles.
 
@@ -897,7 +897,7 @@ That is 10 operations per address, one per cycle. Every collar sees the same swe
 
     2 groups x 10 x 512 = 10,240 cycles
 
-plus a few cycles of pipeline at each of the 12 element boundaries, which stays under the 10,400 cycles that the interface gives and about half the target of 20,000.
+plus 8 cycles of setup and 12 of drain in each group, 10,280 cycles in all. That stays under the 10,400 cycles that the interface gives and is about half the target of 20,000.
 
 Splitting the macros keeps the total macro activity below the mission peak. Group one makes about 5.5 macro accesses per cycle (four rings in every cycle, four tap macros in one cycle of eight, the two retimer macros in one of two) and group two about 4.5, against about 11 when all four carriers train and filter. Note that a ring macro is accessed in every cycle during MBIST, about three times its mission rate.
 
