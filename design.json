@@ -76,10 +76,10 @@
       "+test=mac",
       "+test=clash",
       "+test=restart",
-      "+test=jtag",
-      "+test=mbist_abort",
-      "+test=reset_min +seed=1",
-      "+test=zeroing"
+      "+test=jtag,mbist_abort",
+      "+test=reset_min,zeroing +seed=1",
+      "+test=mac_count_window",
+      "+test=training_abort"
     ],
     "timescale": "1ns/1ps"
   },

@@ -111,10 +111,12 @@ module lyrebird_ceq_tb;
 
   // Bookkeeping
   string test_name;
+  string test_list [$];
   string cases_dir;
   int    errors;
   int    differences;
   int    watchdog_cycles;
+  int    watchdog_base;
   bit    outputs_checked;
   bit    vectors_checked;
   bit    directed_checked;
@@ -134,7 +136,7 @@ module lyrebird_ceq_tb;
   endtask
 
   always @(negedge clk) begin
-    if (cycle > watchdog_cycles) stop($sformatf("watchdog at cycle %0d", cycle));
+    if (cycle - watchdog_base > watchdog_cycles) stop($sformatf("watchdog at cycle %0d", cycle));
   end
 
   // Output rules that hold in every cycle after reset
@@ -350,6 +352,7 @@ module lyrebird_ceq_tb;
     logic [3:0] kind;
     bit     ended;
 
+    ignore_from.delete();
     in_path = {cases_dir, "/", name, "_in.hex"};
     out_path = {cases_dir, "/", name, "_out.hex"};
     file = $fopen(in_path, "r");
@@ -1213,11 +1216,501 @@ module lyrebird_ceq_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Traffic of several carriers at once, for the MAC_COUNT and training tests
+  // ------------------------------------------------------------------
+
+  // Packets planned for a cycle, in cycle order. A sample that falls due in the cycle of
+  // a packet waits for the next free cycle, so it arrives a cycle or two late, which
+  // the cadence allows. The plans below keep packets off the on-time samples.
+  typedef struct {
+    int          edge_number;
+    logic [31:0] word;
+    bit          is_read;
+    logic [19:0] value;
+  } timed_packet_t;
+
+  timed_packet_t timed_packets [$];
+  int            samples_waiting [$];
+  logic [3:0]    feeding;
+  int            feed_from [4];
+  int            feed_origin [4];
+  logic [3:0]    anchor_due;
+  int            anchor_cycle [4];
+
+  task automatic traffic_reset();
+    timed_packets.delete();
+    samples_waiting.delete();
+    feeding = 4'h0;
+    anchor_due = 4'h0;
+    for (int c = 0; c < 4; c++) begin
+      feed_from[c] = 0;
+      feed_origin[c] = 0;
+      anchor_cycle[c] = -1;
+    end
+  endtask
+
+  task automatic plan_packet(input int edge_number, input logic [31:0] word, input bit is_read = 1'b0,
+                             input logic [19:0] value = 20'd0);
+    timed_packet_t entry;
+    int i;
+    if (edge_number <= cycle) stop($sformatf("a packet planned for cycle %0d at cycle %0d", edge_number, cycle));
+    entry.edge_number = edge_number;
+    entry.word = word;
+    entry.is_read = is_read;
+    entry.value = value;
+    i = 0;
+    while (i < timed_packets.size() && timed_packets[i].edge_number < edge_number) i++;
+    if (i < timed_packets.size() && timed_packets[i].edge_number == edge_number)
+      stop($sformatf("two packets planned for cycle %0d", edge_number));
+    timed_packets.insert(i, entry);
+  endtask
+
+  task automatic plan_read(input int edge_number, input logic [2:0] unit, input logic [6:0] address,
+                           input logic [19:0] value);
+    plan_packet(edge_number, packet(OP_READ, unit, address, 20'd0), 1'b1, value);
+  endtask
+
+  // A start accepted two cycles before the anchor, which carrier c's samples then follow
+  task automatic plan_start(input int carrier, input logic [9:0] chip, input int anchor);
+    plan_packet(anchor - 2, packet(OP_COMMAND, {1'b0, 2'(carrier)}, 7'd0, {8'd0, 2'd1, chip}));
+    feeding[carrier] = 1'b1;
+    feed_from[carrier] = anchor;
+    feed_origin[carrier] = anchor;
+  endtask
+
+  // Drives the word of the current cycle and returns on the next falling edge
+  task automatic traffic_step();
+    timed_packet_t entry;
+    int c;
+    for (int k = 0; k < 4; k++) begin
+      if (feeding[k] && cycle >= feed_from[k] && (cycle - feed_origin[k]) % (CHIP_CYCLES / 2) == 0)
+        samples_waiting.push_back(k);
+    end
+    if (timed_packets.size() > 0 && timed_packets[0].edge_number < cycle)
+      stop($sformatf("the packet planned for cycle %0d was not sent", timed_packets[0].edge_number));
+    if (timed_packets.size() > 0 && timed_packets[0].edge_number == cycle) begin
+      entry = timed_packets.pop_front();
+      in_valid = 1'b1;
+      in_config = 1'b1;
+      in_data = entry.word;
+      if (entry.is_read) begin
+        expected_readback_t expected;
+        expected.edge_number = cycle + 16;
+        expected.data = readback(entry.word[29:27], entry.word[26:20], entry.value);
+        expected_readbacks.push_back(expected);
+      end
+      if (entry.word[31:30] == OP_COMMAND && !entry.word[29]) begin
+        c = int'(entry.word[28:27]);
+        if (entry.word[11:10] == 2'd1) anchor_due[c] = 1'b1;
+        if (entry.word[11:10] == 2'd2) begin
+          anchor_due[c] = 1'b0;
+          feeding[c] = 1'b0;
+        end
+      end
+    end else if (samples_waiting.size() > 0) begin
+      c = samples_waiting.pop_front();
+      in_valid = 1'b1;
+      in_carrier = 2'(c);
+      in_data = $urandom();
+      if (anchor_due[c]) begin
+        anchor_due[c] = 1'b0;
+        anchor_cycle[c] = cycle;
+      end
+    end
+    next_cycle();
+  endtask
+
+  task automatic traffic_until(input int edge_number);
+    while (cycle < edge_number) traffic_step();
+  endtask
+
+  // ------------------------------------------------------------------
+  // MAC_COUNT written around the despreading of chip 400
+  // ------------------------------------------------------------------
+
+  // Each carrier is anchored at chip 398, so its output filter reaches chip 400 of the
+  // half-slot, where the despreader reads MAC_COUNT, in the period of input chip 840
+  // (period 442), and slot j of that half-slot references period 162 + j. In round h the
+  // write falls in period 442 + 1024 h, and the value before it was written 300 periods
+  // earlier. Writes accepted up to cycle 50 of that period apply to the half-slot, writes
+  // from cycle 66 on to the next one, and in between the half-slot takes the one or the
+  // other, but all its slots take the same. The anchors are 20 cycles apart, so the
+  // carriers' walks of the despreader (16 cycles each) never wait for one another.
+  localparam int MAC_ANCHOR_CHIP = 398;
+  localparam int MAC_READ_PERIOD = 840 - MAC_ANCHOR_CHIP;
+  localparam int MAC_REFERENCE_PERIOD = 560 - MAC_ANCHOR_CHIP;
+  localparam int MAC_CHECK_PERIOD = 700;
+  localparam int MAC_SET_PERIODS = 300;
+  localparam int MAC_ANCHOR_SPACING = 20;
+  localparam int MAC_NEW_BY = 50;
+  localparam int MAC_OLD_FROM = 66;
+  localparam int MAC_ROUNDS = 6;
+
+  // MAC_COUNT before and after the write for the four directions
+  localparam int MAC_BEFORE [4] = '{0, 16, 4, 16};
+  localparam int MAC_AFTER [4] = '{16, 0, 16, 4};
+
+  // Direction and cycle of the write for round h and carrier c, at index 4 h + c. Every
+  // direction is written in cycles 50 and 66 and in four cycles among 44 to 72, and no
+  // write meets another or an on-time or half-late sample.
+  localparam int MAC_DIRECTIONS [4 * MAC_ROUNDS] = '{0, 1, 2, 3,  1, 2, 3, 0,  2, 3, 0, 1,
+                                                    3, 0, 1, 2,  0, 1, 2, 3,  1, 2, 3, 0};
+  localparam int MAC_OFFSETS [4 * MAC_ROUNDS] = '{44, 60, 58, 53,  66, 50, 57, 58,  56, 66, 50, 54,
+                                                 50, 64, 65, 62,  52, 72, 46, 61,  50, 66, 70, 66};
+
+  bit          mac_watch;
+  logic [15:0] mac_slots [4][MAC_ROUNDS];
+
+  // Every MAC symbol must leave in the cycle that the release rule gives its slot
+  task automatic take_mac_symbol();
+    int carrier;
+    int slot;
+    int delay;
+    int periods;
+    int round;
+    carrier = int'(out_data[31:30]);
+    slot = int'(out_data[28:24]);
+    delay = cycle - anchor_cycle[carrier] - CHIP_CYCLES * 512;
+    periods = delay / CHIP_CYCLES - MAC_REFERENCE_PERIOD - slot;
+    round = periods / HALF_SLOT;
+    if (slot > 15 || delay < 0 || delay % CHIP_CYCLES != 0 || periods < 0 || periods % HALF_SLOT != 0
+        || round >= MAC_ROUNDS)
+      error($sformatf("MAC symbol 0x%08x of carrier %0d slot %0d in a cycle that is not its release cycle",
+                      out_data, carrier, slot));
+    else if (out_data[23:12] != 12'd0)
+      error($sformatf("MAC symbol 0x%08x has Q bits", out_data));
+    else if (mac_slots[carrier][round][slot])
+      error($sformatf("MAC slot %0d of carrier %0d came twice in half-slot %0d", slot, carrier, round));
+    else
+      mac_slots[carrier][round][slot] = 1'b1;
+  endtask
+
+  always @(negedge clk) begin
+    if (mac_watch && out_valid && !out_config && out_data[29]) take_mac_symbol();
+  end
+
+  function automatic int write_edge(input int carrier, input int round);
+    return anchor_cycle[carrier] + CHIP_CYCLES * (MAC_READ_PERIOD + HALF_SLOT * round)
+           + MAC_OFFSETS[4 * round + carrier];
+  endfunction
+
+  task automatic check_mac_round(input int round);
+    int          direction;
+    int          offset;
+    int          old_count;
+    int          new_count;
+    int          count;
+    logic [15:0] slots;
+    string       text;
+    for (int c = 0; c < 4; c++) begin
+      direction = MAC_DIRECTIONS[4 * round + c];
+      offset = MAC_OFFSETS[4 * round + c];
+      old_count = MAC_BEFORE[direction];
+      new_count = MAC_AFTER[direction];
+      slots = mac_slots[c][round];
+      count = $countones(slots);
+      text = $sformatf("carrier %0d half-slot %0d, MAC_COUNT %0d to %0d accepted in cycle %0d of the period of chip 840: MAC slots 0x%04x",
+                       c, round, old_count, new_count, offset, slots);
+      $display("mac_count_window: %s", text);
+      if (32'(slots) != (32'd1 << count) - 32'd1)
+        error({text, ", which are not slots 0 to N-1"});
+      else if (offset <= MAC_NEW_BY && count != new_count)
+        error($sformatf("%s, %0d slots where the write applies to the half-slot (%0d)", text, count, new_count));
+      else if (offset >= MAC_OLD_FROM && count != old_count)
+        error($sformatf("%s, %0d slots where the write applies to the next half-slot (%0d)", text, count, old_count));
+      else if (count != old_count && count != new_count)
+        error($sformatf("%s, %0d slots, neither the old value nor the new", text, count));
+    end
+  endtask
+
+  task automatic run_mac_count_window();
+    int first_anchor;
+    int direction;
+
+    watchdog_cycles = 1000 + CHIP_CYCLES * (MAC_CHECK_PERIOD + HALF_SLOT * MAC_ROUNDS);
+    power_on_reset();
+    repeat (2) next_cycle();
+    outputs_checked = 1'b1;
+    traffic_reset();
+    for (int c = 0; c < 4; c++)
+      for (int h = 0; h < MAC_ROUNDS; h++) mac_slots[c][h] = 16'h0;
+    mac_watch = 1'b1;
+
+    // Starts are refused for 100 cycles after the reset
+    first_anchor = cycle + 200;
+    for (int c = 0; c < 4; c++) plan_start(c, 10'(MAC_ANCHOR_CHIP), first_anchor + MAC_ANCHOR_SPACING * c);
+    traffic_until(first_anchor + MAC_ANCHOR_SPACING * 3 + 1);
+    for (int c = 0; c < 4; c++) begin
+      if (anchor_cycle[c] != first_anchor + MAC_ANCHOR_SPACING * c)
+        stop($sformatf("carrier %0d was anchored in cycle %0d, not %0d", c, anchor_cycle[c],
+                       first_anchor + MAC_ANCHOR_SPACING * c));
+    end
+
+    for (int h = 0; h < MAC_ROUNDS; h++) begin
+      for (int c = 0; c < 4; c++) begin
+        direction = MAC_DIRECTIONS[4 * h + c];
+        plan_packet(write_edge(c, h) - MAC_OFFSETS[4 * h + c] + 30 - CHIP_CYCLES * MAC_SET_PERIODS,
+                    packet(OP_WRITE, UNIT_TOP, 7'h10 + 7'(c), 20'(MAC_BEFORE[direction])));
+        plan_packet(write_edge(c, h), packet(OP_WRITE, UNIT_TOP, 7'h10 + 7'(c), 20'(MAC_AFTER[direction])));
+      end
+      traffic_until(anchor_cycle[0] + CHIP_CYCLES * (MAC_CHECK_PERIOD + HALF_SLOT * h));
+      check_mac_round(h);
+    end
+    mac_watch = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Stops, restarts and MBIST starts of a training carrier
+  // ------------------------------------------------------------------
+
+  // Carrier 0 is anchored at chip 448, so it trains from period 128 (chip 576) to period
+  // 320 (chip 768), and no soft symbol is due before period 512. In each round one stop
+  // packet, one start packet for carrier 0, or one MBIST start is placed in a cycle
+  // around 65 of a training period. The NLMS loop checks in the partition must not fire,
+  // and the carrier must start again and train. A start of the running carrier makes the
+  // next sample its new anchor, so the restart rounds follow one another.
+  localparam int TRAIN_FIRST_PERIOD = TRAINING_FIRST_CHIP - LAST_TRAINED_ANCHOR;
+  localparam int TRAIN_LAST_PERIOD = TRAINING_LAST_CHIP - LAST_TRAINED_ANCHOR;
+  localparam int TRAIN_ROUNDS = 5;
+  localparam int TRAIN_OFFSETS [TRAIN_ROUNDS] = '{63, 64, 65, 66, 67};
+  localparam int STOP_PERIODS [TRAIN_ROUNDS] = '{30, 1, 100, 5, 170};
+  localparam int RESTART_PERIODS [TRAIN_ROUNDS] = '{2, 60, 3, 120, 10};
+  localparam int MBIST_PERIODS [TRAIN_ROUNDS] = '{3, 20, 40, 80, 150};
+  localparam logic [19:0] STATUS_STOPPED = 20'h40;
+  localparam logic [19:0] STATUS_RUNNING = 20'h41;
+  localparam logic [19:0] STATUS_TRAINING = 20'h43;
+  localparam real TCK_NS = 40.0;
+
+  // Times of the last rising edge of clk, for placing a TAP update edge
+  realtime last_rise_time;
+  realtime rise_step;
+  int      last_rise_edge;
+
+  initial begin
+    last_rise_time = 0.0;
+    rise_step = 0.0;
+    last_rise_edge = 0;
+  end
+
+  always @(posedge clk) begin
+    rise_step = $realtime - last_rise_time;
+    last_rise_time = $realtime;
+    last_rise_edge = cycle;
+  end
+
+  // Number of the first edge of clk after the time, or -1 if the time lies within
+  // 1% of a period of an edge
+  function automatic int edge_after(input realtime when);
+    real periods;
+    real fraction;
+    periods = (when - last_rise_time) / rise_step;
+    fraction = periods - $floor(periods);
+    if (fraction < 0.01 || fraction > 0.99) return -1;
+    return last_rise_edge + int'($floor(periods)) + 1;
+  endfunction
+
+  // With MBIST_CTRL in the IR, shifts 1 into it and waits in Pause-DR for a tck edge
+  // that puts the update where the run's start stops the carriers as a stop packet
+  // accepted in cycle `offset` of a period from `first_period` on would. The update
+  // edge is sampled by clk edge u, the run starts on edge u + 2 and the carriers see the
+  // stop one edge later, as after a packet accepted in cycle u + 1.
+  task automatic place_mbist_start(input int anchor, input int first_period, input int offset,
+                                   output int period);
+    logic unused;
+    logic captured;
+    int   predicted;
+    int   seen;
+    int   equivalent;
+    tap.step(1'b1, 1'b0, unused);
+    tap.step(1'b0, 1'b0, unused);
+    tap.step(1'b0, 1'b0, unused);
+    tap.step(1'b1, 1'b1, captured);
+    expect_tap("MBIST_CTRL before a run during training", 64'(captured), 64'd0);
+    tap.step(1'b0, 1'b0, unused);
+    forever begin
+      // From this rising edge of tck: Exit2-DR, Update-DR, update 2.5 periods on
+      predicted = edge_after($realtime + 2.5 * TCK_NS);
+      equivalent = predicted + 1 - anchor;
+      if (predicted >= 0 && equivalent % CHIP_CYCLES == offset && equivalent / CHIP_CYCLES >= first_period) break;
+      if (equivalent / CHIP_CYCLES >= TRAIN_LAST_PERIOD - 2)
+        stop($sformatf("no tck edge puts an MBIST start in cycle %0d of a training period", offset));
+      tap.step(1'b0, 1'b0, unused);
+    end
+    tap.step(1'b1, 1'b0, unused);
+    tap.step(1'b1, 1'b0, unused);
+    seen = -1;
+    fork
+      begin
+        @(negedge tck);
+        seen = cycle;
+      end
+      tap.step(1'b0, 1'b0, unused);
+    join
+    if (seen != predicted) error($sformatf("the MBIST update edge was sampled by edge %0d, not %0d", seen, predicted));
+    period = (seen + 1 - anchor) / CHIP_CYCLES;
+    $display("training_abort: MBIST start as a stop accepted in cycle %0d of period %0d (chip %0d)",
+             (seen + 1 - anchor) % CHIP_CYCLES, period, LAST_TRAINED_ANCHOR + period);
+  endtask
+
+  task automatic run_mbist_to_end();
+    logic [63:0] shifted;
+    logic [25:0] status;
+    int polls;
+    load_ir(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      tap.scan_dr(26, 64'd0, shifted);
+      status = shifted[25:0];
+      polls++;
+      if (polls > 100) stop("an MBIST run started during training never ended");
+    end while (!status[1]);
+    expect_tap("MBIST_STATUS at the end of a run started during training", 64'(status), 64'(STATUS_DONE));
+    load_ir(IR_MBIST_CTRL);
+    shift_run_bit("after a run started during training", 1'b0, 1'b1);
+  endtask
+
+  // Cycle `offset` of period TRAIN_FIRST_PERIOD + step from the anchor
+  function automatic int event_edge(input int anchor, input int step, input int offset);
+    return anchor + CHIP_CYCLES * (TRAIN_FIRST_PERIOD + step) + offset;
+  endfunction
+
+  task automatic check_stopped(input int edge_number);
+    plan_read(edge_number, 3'd0, 7'h08, STATUS_STOPPED);
+    plan_read(edge_number + 20, UNIT_TOP, 7'h01, 20'h0);
+  endtask
+
+  // Soft symbols of codes 0 to 15 of the data symbol at the anchor, one a period from
+  // period 512
+  int first_symbol_anchor;
+  int first_symbols_seen;
+
+  task automatic run_training_abort();
+    int anchor;
+    int next_anchor;
+    int at;
+    int period;
+    bit tap_done;
+
+    watchdog_cycles = 600000;
+    power_on_reset();
+    repeat (2) next_cycle();
+    outputs_checked = 1'b1;
+    directed_checked = 1'b1;
+    traffic_reset();
+    anchor = cycle + 200;
+
+    // Stop packets
+    for (int r = 0; r < TRAIN_ROUNDS; r++) begin
+      plan_start(0, 10'(LAST_TRAINED_ANCHOR), anchor);
+      at = event_edge(anchor, STOP_PERIODS[r], TRAIN_OFFSETS[r]);
+      plan_read(at - TRAIN_OFFSETS[r] + 10, 3'd0, 7'h08, STATUS_TRAINING);
+      plan_packet(at, packet(OP_COMMAND, 3'd0, 7'd0, {8'd0, 2'd2, 10'd0}));
+      traffic_until(at + 1);
+      if (anchor_cycle[0] != anchor) error($sformatf("carrier 0 anchored in cycle %0d, not %0d", anchor_cycle[0], anchor));
+      $display("training_abort: stop accepted in cycle %0d of period %0d (chip %0d)", TRAIN_OFFSETS[r],
+               TRAIN_FIRST_PERIOD + STOP_PERIODS[r], TRAINING_FIRST_CHIP + STOP_PERIODS[r]);
+      check_stopped(at + 200);
+      anchor = at + 400 - (at + 400 - anchor) % CHIP_CYCLES;
+    end
+    traffic_until(anchor - 100);
+
+    // Start packets for the running carrier; the next sample is the new anchor
+    plan_start(0, 10'(LAST_TRAINED_ANCHOR), anchor);
+    for (int r = 0; r < TRAIN_ROUNDS; r++) begin
+      at = event_edge(anchor, RESTART_PERIODS[r], TRAIN_OFFSETS[r]);
+      next_anchor = at - TRAIN_OFFSETS[r] + CHIP_CYCLES;
+      plan_read(at - TRAIN_OFFSETS[r] + 10, 3'd0, 7'h08, STATUS_TRAINING);
+      plan_packet(at, packet(OP_COMMAND, 3'd0, 7'd0, {8'd0, 2'd1, 10'(LAST_TRAINED_ANCHOR)}));
+      plan_read(next_anchor + 2 * CHIP_CYCLES + 10, 3'd0, 7'h08, STATUS_RUNNING);
+      plan_read(next_anchor + 2 * CHIP_CYCLES + 30, UNIT_TOP, 7'h01, 20'h1);
+      traffic_until(next_anchor + 1);
+      $display("training_abort: start of carrier 0 accepted in cycle %0d of period %0d (chip %0d)",
+               TRAIN_OFFSETS[r], TRAIN_FIRST_PERIOD + RESTART_PERIODS[r], TRAINING_FIRST_CHIP + RESTART_PERIODS[r]);
+      if (anchor_cycle[0] != next_anchor)
+        error($sformatf("carrier 0 anchored again in cycle %0d, not %0d", anchor_cycle[0], next_anchor));
+      anchor = next_anchor;
+    end
+    at = event_edge(anchor, 1, 20);
+    plan_read(at, 3'd0, 7'h08, STATUS_TRAINING);
+    plan_packet(at + 30, packet(OP_COMMAND, 3'd0, 7'd0, {8'd0, 2'd2, 10'd0}));
+    check_stopped(at + 200);
+    traffic_until(at + 400);
+
+    // MBIST starts, each run to its end
+    tap_done = 1'b0;
+    fork
+      begin
+        load_ir(IR_MBIST_CTRL);
+        tap_done = 1'b1;
+      end
+    join_none
+    while (!tap_done) traffic_step();
+    for (int r = 0; r < TRAIN_ROUNDS; r++) begin
+      anchor = cycle + 200;
+      plan_start(0, 10'(LAST_TRAINED_ANCHOR), anchor);
+      traffic_until(anchor + 1);
+      if (anchor_cycle[0] != anchor) error($sformatf("carrier 0 anchored in cycle %0d, not %0d", anchor_cycle[0], anchor));
+      plan_read(event_edge(anchor, MBIST_PERIODS[r], 10), 3'd0, 7'h08, STATUS_TRAINING);
+      traffic_until(event_edge(anchor, MBIST_PERIODS[r], 0) - 300);
+      tap_done = 1'b0;
+      fork
+        begin
+          place_mbist_start(anchor, TRAIN_FIRST_PERIOD + MBIST_PERIODS[r], TRAIN_OFFSETS[r], period);
+          feeding[0] = 1'b0;
+          run_mbist_to_end();
+          tap_done = 1'b1;
+        end
+      join_none
+      while (!tap_done) traffic_step();
+      check_stopped(cycle + 200);
+      traffic_until(cycle + 400);
+    end
+
+    // A last start, at chip 0: the soft symbols of the first data symbol leave in the
+    // cycles of the release rule
+    anchor = cycle + 200;
+    plan_start(0, 10'd0, anchor);
+    plan_read(anchor + 2 * CHIP_CYCLES + 10, 3'd0, 7'h08, STATUS_RUNNING);
+    traffic_until(anchor + CHIP_CYCLES * 512 - 100);
+    directed_checked = 1'b0;
+    first_symbol_anchor = anchor;
+    first_symbols_seen = 0;
+    traffic_until(anchor + CHIP_CYCLES * 528);
+    first_symbol_anchor = -1;
+    if (first_symbols_seen != 16)
+      error($sformatf("carrier 0 gave %0d of the 16 soft symbols of its first data symbol after the aborts",
+                      first_symbols_seen));
+    feeding = 4'h0;
+    plan_packet(cycle + 10, packet(OP_COMMAND, 3'd0, 7'd0, {8'd0, 2'd2, 10'd0}));
+    traffic_until(cycle + 200);
+    directed_checked = 1'b1;
+    repeat (200) next_cycle();
+  endtask
+
+  always @(negedge clk) begin
+    if (first_symbol_anchor >= 0 && cycle >= first_symbol_anchor + CHIP_CYCLES * 511) begin
+      automatic int delay = cycle - first_symbol_anchor - CHIP_CYCLES * 512;
+      automatic bit due = delay >= 0 && delay % CHIP_CYCLES == 0 && delay / CHIP_CYCLES < 16;
+      if (due && !(out_valid && !out_config))
+        error($sformatf("no soft symbol of code %0d of carrier 0 after the aborts", delay / CHIP_CYCLES));
+      else if (due && out_data[31:24] != 8'(delay / CHIP_CYCLES))
+        error($sformatf("soft symbol 0x%08x where code %0d of carrier 0 is due", out_data, delay / CHIP_CYCLES));
+      else if (due)
+        first_symbols_seen++;
+      else if (out_valid && !out_config && delay / CHIP_CYCLES < 16)
+        error($sformatf("soft symbol 0x%08x of carrier 0 out of its cycle", out_data));
+    end
+  end
+
+  // ------------------------------------------------------------------
 
   initial begin
     errors = 0;
     differences = 0;
     watchdog_cycles = 100000;
+    watchdog_base = 0;
+    mac_watch = 1'b0;
+    first_symbol_anchor = -1;
     outputs_checked = 1'b0;
     vectors_checked = 1'b0;
     directed_checked = 1'b0;
@@ -1248,18 +1741,44 @@ module lyrebird_ceq_tb;
     void'($value$plusargs("cases=%s", cases_dir));
     $display("run %s, clk period %0.4f ns", test_name, period_ns);
 
-    case (test_name)
-      "jtag": run_jtag();
-      "reset_min": run_reset_min();
-      "mbist_abort": run_mbist_abort();
-      "zeroing": run_zeroing();
-      default: run_vectors(test_name);
-    endcase
+    // +test=A,B runs the tests one after another in one simulation, each from its own
+    // reset (the bench allows twelve runs). reset_min starts from the simulator's
+    // initial state, so it can only come first.
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          if (i > first) test_list.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
+    foreach (test_list[i]) begin
+      if (test_list.size() > 1) $display("test %s begins at cycle %0d", test_list[i], cycle);
+      if (i > 0 && test_list[i] == "reset_min") stop("reset_min must be the first test of a run");
+      watchdog_base = cycle;
+      case (test_list[i])
+        "jtag": run_jtag();
+        "reset_min": run_reset_min();
+        "mbist_abort": run_mbist_abort();
+        "zeroing": run_zeroing();
+        "mac_count_window": run_mac_count_window();
+        "training_abort": run_training_abort();
+        default: run_vectors(test_list[i]);
+      endcase
 
-    directed_checked = 1'b0;
-    foreach (expected_readbacks[i])
-      difference($sformatf("cycle %0d: expected %s, none came", expected_readbacks[i].edge_number,
-                           word_text(1'b1, expected_readbacks[i].data)));
+      directed_checked = 1'b0;
+      vectors_checked = 1'b0;
+      outputs_checked = 1'b0;
+      foreach (expected_readbacks[j])
+        difference($sformatf("cycle %0d: expected %s, none came", expected_readbacks[j].edge_number,
+                             word_text(1'b1, expected_readbacks[j].data)));
+      expected_readbacks.delete();
+      if (test_list.size() > 1)
+        $display("test %s ends at cycle %0d: %0d errors, %0d output differences so far", test_list[i],
+                 cycle, errors, differences);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (differences > 0) $display("%0d output differences in all", differences);
     if (errors > 0 || differences > 0)
