@@ -19,6 +19,12 @@ read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Parasitics of changed nets
+# A net that repair changes loses its extracted wires, and with no estimate
+# to fall back on the resizer times it with wire load models (EST-0027), so
+# every net is estimated from placement first.
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS)
@@ -93,6 +99,18 @@ proc core_flops {} {
 
 proc clock_arrival {pin} {
     get_property $pin arrival_max_rise
+}
+
+# Signal net on each pin of a cell
+proc pin_nets {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend pins [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return $pins
 }
 
 # Cell and net names
@@ -173,10 +191,12 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     if {$setup >= 0.0 && $hold >= 0.0 && [llength $sram_pins] == 0 && [llength $early] == 0} break
     if {$round > $rounds} break
 
-    # Cells as routed
+    # Cells as routed, and the net on each of their pins
     set before {}
+    set wiring {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+        dict set wiring [$inst getName] [pin_nets $inst]
     }
     global_route -start_incremental
 
@@ -263,11 +283,33 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     global_connect
 
     # Nets to route again
+    # Besides the nets of new, moved and resized cells, those of a cell whose
+    # pins changed nets in place (setup repair swaps commutative inputs). Left
+    # at their old global routes, they stopped the next round's repair with
+    # RSZ-0074, so their pins are connected again for the incremental route.
     set touched {}
+    set swapped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set place [list [$inst getLocation] [[$inst getMaster] getName]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq $place} {
+            set old [dict get $wiring $name]
+            if {[pin_nets $inst] eq $old} continue
+            incr swapped
+            foreach {pin net_name} $old {
+                set net [$block findNet $net_name]
+                if {$net ne "NULL"} {
+                    dict set touched $net_name $net
+                }
+            }
+            foreach pin [$inst getITerms] {
+                set net [$pin getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    $pin disconnect
+                    $pin connect $net
+                }
+            }
+        }
         foreach pin [$inst getITerms] {
             set net [$pin getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -281,6 +323,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
             odb::dbWire_destroy $wire
         }
     }
+    puts "round $round: $swapped cells in place with pins on other nets"
     set line "round $round: [llength [dict keys $touched]] nets to route again, [llength $locked] cells held"
     puts $line
     puts $summary $line
