@@ -20,11 +20,6 @@ set ::clock_tree_built 1
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Parasitics of changed nets
-# A net that repair changes loses its extracted wires, and with no estimate
-# to fall back on the resizer times it with wire load models (EST-0027), so
-# every net is estimated from placement first.
-estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS)

@@ -400,23 +400,18 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     }
 
     # Clock buffers for early port registers, at most three each
-    set clock_cell [[ord::get_db] findMaster [dict get $eco port_clock_buf]]
+    # The resizer inserts them, because a net edited in the database alone
+    # leaves the placement estimates stale, and the next repair then stops
+    # with EST-0104.
+    set clock_cell [lindex [get_lib_cells */[dict get $eco port_clock_buf]] 0]
     foreach inst $early {
         set db_inst [$block findInst $inst]
         set clock_pin [$db_inst findITerm CLK]
         lassign [$clock_pin getAvgXY] -> x y
         for {set count 0} {$count < 3 && [clock_arrival $inst] - $mean < -[dict get $::eco port_clock_spread]} {incr count} {
             set name [eco_name port_clock]
-            set buffer [odb::dbInst_create $block $clock_cell $name]
-            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-            $buffer setPlacementStatus PLACED
-            set net [odb::dbNet_create $block ${name}_net]
-            $net setSigType CLOCK
-            set tree [$clock_pin getNet]
-            $clock_pin disconnect
-            $clock_pin connect $net
-            [$buffer findITerm X] connect $net
-            [$buffer findITerm A] connect $tree
+            insert_buffer -buffer_cell $clock_cell -load_pins [get_pins $inst/CLK] -buffer_name $name \
+                -net_name ${name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         }
         puts [format "port register %s: %d clock buffers, clocks at %.3f ns against the mean %.3f ns" \
             $inst $count [clock_arrival $inst] $mean]
