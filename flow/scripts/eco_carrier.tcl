@@ -232,7 +232,10 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
 
     # Slew and capacitance, setup, hold
     repair_design -slew_margin 15 -cap_margin 15
-    repair_timing -setup -setup_margin [dict get $eco setup_margin] -repair_tns 100 -skip_buffer_removal
+    # No pin swaps: within one repair a swapped pin leaves its net's global
+    # route at the old pin, and a later move on that net stops with RSZ-0074
+    repair_timing -setup -setup_margin [dict get $eco setup_margin] -repair_tns 100 -skip_buffer_removal \
+        -skip_pin_swap
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 
     # Latch inputs left by hold repair (RSZ-0064: a borrowing latch shows a
