@@ -13,6 +13,9 @@ CHAINS = 16
 SPREAD = 1.05
 HOP_LIMIT = 150.0
 
+# A verdict's key is its target and the level, for example scan_hops_top
+LEVELS = {"ceq_carrier": "partition", "lyrebird_ceq": "top"}
+
 
 def load(path):
     if not Path(path).is_file():
@@ -107,22 +110,34 @@ def main():
     if len(sys.argv) not in (2, 3):
         sys.exit("usage: own_chains.py ODB [PARTITION_ODB]")
     block = load(sys.argv[1])
+    level = LEVELS.get(block.getName())
+    if level is None:
+        sys.exit(f"chains: {sys.argv[1]} holds {block.getName()}, not a level of this design")
+    if len(sys.argv) == 3 and level != "top":
+        sys.exit(f"chains: a partition database was given beside {block.getName()}")
     chains = trace(block)
+    if not chains:
+        sys.exit(f"chains: {sys.argv[1]} has no chain from a scan_in port")
     segments = trace(load(sys.argv[2])) if len(sys.argv) == 3 else {}
-    failures = []
+    if any(chain["segments"] for chain in chains.values()) and not segments:
+        sys.exit(f"chains: the chains of {block.getName()} pass partitions, and no partition database was given")
+    figures, failures = {}, {}
 
     # Count and ends
+    figures["scan_count"] = f"{len(chains)} chains"
     if sorted(chains) != list(range(CHAINS)):
-        failures.append(f"chains from scan_in {sorted(chains)}, expected 0 to {CHAINS - 1}")
+        failures["scan_count"] = [f"chains from scan_in {sorted(chains)}, expected 0 to {CHAINS - 1}"]
+    figures["scan_ends"] = "every chain ends at its own scan_out port"
+    figures["scan_first_stage"] = "no chain ends on a synchronizer's first stage"
     for index, chain in sorted(chains.items()):
         if chain["end"] != f"scan_out[{index}]":
-            failures.append(f"chain {index} ends at {chain['end']}")
-        if chain["last_flop"] and "first_stage" in chain["last_flop"]:
-            failures.append(f"chain {index} ends on a synchronizer's first stage, {chain['last_flop']}")
+            failures.setdefault("scan_ends", []).append(f"chain {index} ends at {chain['end']}")
         if chain["segments"] and chain["last_kind"] != "flop":
-            failures.append(f"chain {index} ends on a {chain['last_kind']}, not on a top flop")
-        if chain["segments"] and not segments:
-            failures.append(f"chain {index} passes {len(chain['segments'])} partitions, and no partition database was given")
+            failures.setdefault("scan_ends", []).append(
+                f"chain {index} ends on a {chain['last_kind']}, not on a top flop")
+        if chain["last_flop"] and "first_stage" in chain["last_flop"]:
+            failures.setdefault("scan_first_stage", []).append(
+                f"chain {index} ends on a synchronizer's first stage, {chain['last_flop']}")
 
     # Balance, over whole chains with the partition segments they pass
     lengths = {}
@@ -130,28 +145,36 @@ def main():
         inner = segments.get(index, {"flops": 0})["flops"] * len(chain["segments"])
         lengths[index] = chain["flops"] + inner
     shortest, longest = min(lengths.values()), max(lengths.values())
+    figures["scan_balance"] = f"chain lengths {shortest} to {longest} flops"
     if longest > SPREAD * shortest:
-        failures.append(f"chain lengths {shortest} to {longest} flops, more than 5% apart")
+        failures["scan_balance"] = [f"chain lengths {shortest} to {longest} flops, more than 5% apart"]
 
     # Hops at this level, and in the partition when given
     worst = max((hop for chain in chains.values() for hop in chain["hops"]), key=lambda hop: hop[0])
+    spread = f"{100 * (longest / shortest - 1):.1f}%" if shortest else "unbounded"
     print(f"{block.getName()}: {len(chains)} chains of {shortest} to {longest} flops "
-          f"(spread {100 * (longest / shortest - 1):.1f}%), longest hop {worst[0]:.0f} um from {worst[1]} to {worst[2]}")
+          f"(spread {spread}), longest hop {worst[0]:.0f} um from {worst[1]} to {worst[2]}")
+    figures["scan_hops"] = f"longest hop {worst[0]:.0f} um"
     if worst[0] > HOP_LIMIT:
-        failures.append(f"longest hop {worst[0]:.0f} um against {HOP_LIMIT:.0f} um")
+        failures["scan_hops"] = [f"longest hop {worst[0]:.0f} um against {HOP_LIMIT:.0f} um"]
+    verdicts = [(f"{target}_{level}", figure, failures.get(target, [])) for target, figure in figures.items()]
     if segments:
         inner = max((hop for chain in segments.values() for hop in chain["hops"]), key=lambda hop: hop[0])
         print(f"partition: longest hop {inner[0]:.0f} um from {inner[1]} to {inner[2]}")
-        if inner[0] > HOP_LIMIT:
-            failures.append(f"partition's longest hop {inner[0]:.0f} um against {HOP_LIMIT:.0f} um")
+        over = [f"longest hop {inner[0]:.0f} um against {HOP_LIMIT:.0f} um"] if inner[0] > HOP_LIMIT else []
+        verdicts.append(("scan_hops_partition", f"longest hop {inner[0]:.0f} um", over))
     for index in sorted(chains):
         over = sum(1 for hop in chains[index]["hops"] if hop[0] > HOP_LIMIT)
         print(f"  chain {index:2d}: {lengths[index]} flops, {over} hops over {HOP_LIMIT:.0f} um, "
               f"longest {max(hop[0] for hop in chains[index]['hops']):.0f} um")
 
-    for failure in failures:
-        print(f"FAIL {failure}")
-    sys.exit(1 if failures else 0)
+    # Verdicts, tagged with the keys of signoff/pending
+    for key, figure, misses in verdicts:
+        if not misses:
+            print(f"PASS {key}: {figure}")
+        for miss in misses:
+            print(f"FAIL {key}: {miss}")
+    sys.exit(1 if any(misses for _, _, misses in verdicts) else 0)
 
 
 if __name__ == "__main__":

@@ -1,4 +1,5 @@
 # The project's own sign-off scripts, each held to signoff/pending by scripts/own_check.sh.
+# A script with several targets prints a verdict for each key, and its rule below lists every key.
 # The first five default to today's synthesized netlists and placed databases, and make
 # signoff points them at the routed ones, for example OWN_TOP_DB=build/lyrebird_ceq/final/final.odb.
 # Flat timing, clocks and the summed IR drop read the final databases and sign-off's reports,
@@ -43,12 +44,14 @@ own-sdf-shift:
 	    $(OWN_CARRIER_FINAL) $(OWN_CARRIER_SPEF) $(OWN_CARRIER_SCAN) $(OWN_TOP_FINAL) $(OWN_TOP_SPEF) $(OWN_TOP_SCAN)
 
 own-holdbuf:
-	scripts/own_check.sh hold_buffers openroad -exit -no_init -python scripts/own_holdbuf.py \
+	scripts/own_check.sh hold_buffers_partition,hold_buffers_top openroad -exit -no_init -python scripts/own_holdbuf.py \
 	    $(OWN_CARRIER_DB) $(OWN_TOP_DB)
 
-# Chain count, balance and hops, with the partition's segments inside the top's chains
+# Chain count, ends, balance and hops, with the partition's segments inside the top's chains
+OWN_CHAIN_KEYS = scan_count_partition,scan_ends_partition,scan_first_stage_partition,scan_balance_partition,\
+    scan_hops_partition,scan_count_top,scan_ends_top,scan_first_stage_top,scan_balance_top,scan_hops_top
 own-chains:
-	scripts/own_check.sh scan_hops sh -c 'status=0; \
+	scripts/own_check.sh "$(OWN_CHAIN_KEYS)" sh -c 'status=0; \
 	    openroad -exit -no_init -python scripts/own_chains.py $(OWN_CARRIER_DB) || status=1; \
 	    openroad -exit -no_init -python scripts/own_chains.py $(OWN_TOP_DB) $(OWN_CARRIER_DB) || status=1; \
 	    exit $$status'
@@ -62,8 +65,10 @@ own-flat-timing:
 	    $(OWN_TOP_FINAL) $(OWN_TOP_SPEF) $(OWN_CARRIER_FINAL) $(OWN_CARRIER_SPEF)
 
 # Utilization, insertion delay and skew of the partition and of the flat top
+OWN_CLOCK_KEYS = clock_skew_partition_slow,clock_skew_partition_fast,clock_ports_partition_slow,\
+    clock_ports_partition_fast,clock_ports_top_slow,clock_ports_top_fast
 own-clock:
-	scripts/own_check.sh clock_tree python3 scripts/own_clock.py --jobs $(OWN_JOBS) \
+	scripts/own_check.sh "$(OWN_CLOCK_KEYS)" python3 scripts/own_clock.py --jobs $(OWN_JOBS) \
 	    $(OWN_TOP_FINAL) $(OWN_TOP_SPEF) $(OWN_CARRIER_FINAL) $(OWN_CARRIER_SPEF)
 
 # Both levels' static drop added, from their sign-off runs

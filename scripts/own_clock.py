@@ -214,32 +214,35 @@ def main():
         if level == "ceq_carrier":
             flops = [entry["time"] for entry in arrivals if entry["clock"] == "clk" and entry["kind"] == "flop"]
             skew = max(flops) - min(flops)
-            checks.append((f"{level} {corner}: skew among the flops", skew, FLOP_SKEW))
+            checks.append((f"clock_skew_partition_{corner}", f"{level} {corner}: skew among the flops", skew,
+                           FLOP_SKEW))
             far = max(abs(by_instance[instance] - mean) for instance in ends)
-            checks.append((f"{level} {corner}: port registers from the mean ({len(ends)} registers)", far,
+            checks.append((f"clock_ports_partition_{corner}",
+                           f"{level} {corner}: port registers from the mean ({len(ends)} registers)", far,
                            PORT_SPREAD))
         else:
             times = [by_instance[instance] for instance in ends]
             top = sum(1 for owner in ends.values() if owner == "top")
-            checks.append((f"{level} {corner}: top port flops ({top}) and partition port registers "
-                           f"({len(ends) - top}), max - min", max(times) - min(times), PORT_SPREAD))
+            checks.append((f"clock_ports_top_{corner}", f"{level} {corner}: top port flops ({top}) and partition "
+                           f"port registers ({len(ends) - top}), max - min", max(times) - min(times), PORT_SPREAD))
 
+    # Verdicts, tagged with the keys of signoff/pending. Without the top's SPEF
+    # the top's figures get no verdict, so the check can't pass on them.
     print()
     print("Targets")
-    for name, value, limit in checks:
-        bad = value > limit
-        failed |= bad
-        print(f"{name}: {value:.3f} ns (at most {limit:.2f}) {'FAIL' if bad else 'ok'}")
+    for key, name, value, limit in checks:
+        text = f"{name}: {value:.3f} ns (at most {limit:.2f})"
+        if top_spef is None and key.startswith("clock_ports_top"):
+            print(f"no verdict, no top SPEF: {text}")
+            continue
+        failed |= value > limit
+        print(f"{'FAIL' if value > limit else 'PASS'} {key}: {text}")
 
     if top_spef is None:
         print("note: no top SPEF, so the top's clock nets carry pin loads alone")
-    if failed:
-        print("CLOCK FAIL")
-        sys.exit(1)
-    if top_spef is None:
         print("CLOCK INCOMPLETE: run without the top's parasitics")
         sys.exit(1)
-    print("CLOCK PASS")
+    sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":
