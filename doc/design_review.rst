@@ -17,7 +17,7 @@ Names in code type in the last column are runs of the top-level testbench, excep
    * - R-01
      - The SRAM arrays start unknown. Pass 1 reads the in-use set and writes X + mu e x into the training set, and no later burst writes a known tap, so every soft symbol stays unknown. A reset released within a half-slot also leaves ring words unwritten in the first regressor windows.
      - high
-     - The tap writer zeroes all 64 words of both tap macros after ``rst_n``, after an MBIST run and at every anchor (64 cycles). Samples before period 0 read as zero (P-01). Training starts on the first burst whose regressors all lie at or after period 0.
+     - The tap writer zeroes all 64 words of both tap macros after ``rst_n``, when the partition's MBIST group ends and at every anchor (64 cycles). Samples before period 0 read as zero (P-01). Training starts on the first burst whose regressors all lie at or after period 0.
      - ``reset_core``, sign-off's gate-level runs from random starts and from all ones, the four-state reset simulation
    * - R-02
      - MBIST is started through the TAP, and ``rst_n`` pulses for 8 cycles during group one with ``trst_n`` high. The synchronizer resets to 0, sees the run bit still set two cycles after release and starts a new run, so ``A_BIST_EN`` rises on all 18 macros for about 10,240 cycles while samples stream in.
@@ -82,7 +82,7 @@ Names in code type in the last column are runs of the top-level testbench, excep
    * - S-02
      - An MBIST run that ends, or is aborted through the run bit, without ``rst_n`` left the retimer blocked by March data and the taps and rings full of March data for the next start.
      - high
-     - A run stops every carrier and empties the retimer and the despreader. The partitions zero their taps again when the run ends, and starts are refused for 100 cycles after it.
+     - A run stops every carrier and empties the retimer and the despreader. Each partition zeroes its taps again when its group's test ends, and starts are refused for 100 cycles after the run.
      - ``mbist_traffic``, ``reset_tap``
    * - S-03
      - The run-bit synchronizer reset to 0. With the run bit still at 1, its output rose two cycles after ``rst_n`` was released, the edge detector saw a rising edge, and MBIST started again.
@@ -317,7 +317,7 @@ A trial rebuild of the top with its chain ends beside their pins (run record "To
      - Global placement moved every ``scan_tail`` flop and ``scan_out`` port buffer away from its pin (tails 137 to 323 um, buffers 119 to 153 um), and the descent was planned to the tails' places, so every chain's last hop on the routed top was 172 to 348 um.
      - medium
      - Tried: the top's scan stage put the tails, their tie cells and the port buffers back in front of the pin field before the descent was planned. On the trial's routed top every last hop was under 150 um, but chain 12's first hop read 160 um (the tails crowd the room in front of the shared pin field and pushed the port's cells north). Taken back out with the trial (C-15); it stands in commit 51a0d86.
-     - own chain check on the trial's routed top; ``scan_hops`` stays open on the signed-off top
+     - own chain check on the trial's routed top; ``scan_hops_top`` stays open on the signed-off top
    * - C-11
      - The shared hop repair plans a stepping latch halfway along a long hop. Planned inside a retimer macro's outline, it was pushed out by legalization and left a hop of 156 um on the placed top.
      - low
@@ -332,12 +332,12 @@ A trial rebuild of the top with its chain ends beside their pins (run record "To
      - The partition's view gives its port registers' insertion delay from an ideal edge at its clock port. Behind the top's ``sg13g2_buf_16``, which drives two partitions' clock inputs over 0.594 pF, the path is about 0.3 ns longer at the slow corner (1.894 against 1.596 ns to ``u_ports.sample_valid``), so the tree, balanced to the view, clocks the partitions' port registers 0.13 to 0.22 ns after the top's flops on their ports (0.424 ns of spread against 0.30 ns).
      - medium
      - Tried (commit 02bdd36): the view's port-register arrivals measured with an ``sg13g2_buf_16`` as the clock port's driver (0.03 ns more, kept), and a buffer of its own beside each partition clock pin, tapped on placement parasitics. The routed rebuild read 0.560 ns, since placement parasitics read the top's twenty-level tree 0.66 ns slow and the partitions' short branches only 0.39 ns slow; the branch step was taken back out (commit e0cacd5). With the two balancing steps on scratch copies before it, three attempts; the class stays open at 0.424 ns on the signed-off top.
-     - own clock check (``clock_tree``)
+     - own clock check (``clock_ports_top_slow``)
    * - C-14
      - Nine partition flops clock 0.10 to 0.15 ns ahead of all others at the slow corner, two behind the normalizer's clock gate and seven on leaves of the register tree, and the partition's skew reads 0.317 ns against 0.30 ns.
      - low
      - The scripted ECO stage that buffers the clock pins of early flops (``flow/scripts/eco_carrier.tcl``) is in the partition's chain (commit 02bdd36): 0.213 ns on the signed-off partition.
-     - own clock check (``clock_tree``, partition part met)
+     - own clock check (``clock_skew_partition_slow``, met)
    * - C-15
      - The top's ECO rounds read -0.006, -0.099, -0.057 and -0.020 ns after rounds two to five, the -0.057 ns on ``u_carrier2/chp_data[0]`` to ``u_descrambler.chip_real[52]`` (a 37-stage path; the worst path of the other rounds was not printed), while repair aimed at +0.1 ns, so each reroute gave back 0.1 to 0.2 ns, and ``repair_design`` stopped the fifth round with ``RSZ-0074``.
      - high
@@ -402,3 +402,58 @@ The causes of C-18 (run record "The top rebuilt by the committed flow") are C-19
      - medium
      - The top's rebuffer stage gives a clock net over the limit a copy of its buffer, fed from the same net, which takes the SRAM branches first (commit 2f926de). The shared stage is unchanged, since a change there would build the signed-off partition's tree again.
      - sign-off ``electrical`` (``max_fanout``)
+
+Check against IS-856 and the register timing
+--------------------------------------------
+
+A check of the design against the standards that the specification names and against its own register timing found V-01 to V-05. Laying both levels out again from the mended RTL found C-23 to C-25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V-01
+     - IS-856 (forward MAC channel) covers MAC index i with W128 of floor(i / 2), on I for even and on Q for odd i. The plan and the despreader used W128 of i itself, so only index 0 reached its own channel: carrier 2 with ``MAC_INDEX[2][0]`` = 1 gave I = 18 for its first trained MAC symbol where W0 on Q gives 3, and index 2 read the channel of index 4.
+     - high
+     - The plan's formula, the model (``mac_cover``), the synthetic forward link and the despreader take floor(i / 2) (commit 8beb109). The ``mac`` vectors hold indices 1, 2, 3 and 5 among their slots and active channels.
+     - ``mac``, ``workload``, ``mbist_traffic``, ``reset_tap``: on the earlier RTL 15 output differences in ``mac``
+   * - V-02
+     - The despreader compared each MAC slot with the live ``MAC_COUNT`` in the cycle in which it reached that slot, so a write during the walk of chip 400 (4 to 16 in cycle 58 of chip 840's period) enabled slots 0 to 3 and 8 to 15.
+     - medium
+     - The count read with slot 0 is held for slots 1 to 15 (commit 8beb109). ``MAC_INDEX[c][j]`` is read as slot j is reached, which the interface states.
+     - ``mac_count_window``
+   * - V-03
+     - A stop, a restart or an MBIST start accepted in cycle 65 of a training period cancelled the capture of the error after the last product, so no ``load_error`` came and ``nlms_loop_bound`` stopped simulation on a legal command.
+     - medium
+     - The loop checks rest from a stop or anchor until the next ``product_last`` (commit 8beb109). The counter leaves synthesis; the partition's netlist changed in cell order only, and a combinational equivalence check with the flops matched by name proved it equal to the one before.
+     - ``training_abort``
+   * - V-04
+     - One pending key held each own script: ``scan_hops`` passed a run with 15 chains or unbalanced chains as a listed miss, and ``clock_tree`` a partition skew of 0.450 ns.
+     - medium
+     - Each target has its own key, and a listed key passes only when every failing line names a listed key (commit fc75daa).
+     - ``scripts/own_check.sh`` on fake failing commands
+   * - V-05
+     - The hold-cell count took only cells named ``hold*``, and left out the delay cells of the latch, ECO and ``scan_out`` stages.
+     - low
+     - Every delay cell and every cell named by a hold stage is counted (commit fc75daa).
+     - own hold-cell check
+   * - C-23
+     - The partition's ECO rounds kept the global routes of nets whose pins changed in place, as the top's did before C-16, and round 2 stopped with ``RSZ-0074``.
+     - high
+     - The partition's rounds route those nets again, as the top's do (commit bd0851d).
+     - the partition's ECO log
+   * - C-24
+     - With placement estimates active, a clock buffer made in the database alone leaves the estimator's state stale, and the next ``repair_design`` stops with ``EST-0104``.
+     - medium
+     - The top's rounds insert their port-register clock buffers with ``insert_buffer``, and the partition's rounds go without the placement estimates (commit 57fc330).
+     - a scratch session on the partition's hold-round database
+   * - C-25
+     - Within one ``repair_timing``, a pin swap left its net's global route at the old pin, and a later move on that net stopped with ``RSZ-0074``.
+     - medium
+     - The partition's setup repair runs without pin swaps (commit bb40d3b); its rounds read -0.263, -0.005 and 0.000 ns. The top's rounds keep them.
+     - the partition's ECO log

@@ -1024,7 +1024,7 @@ What is measured where
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2788ea8, the last commit that changed ``rtl/``. The first full pass through layout, the review table and the testbench called for no further RTL change: the open scan rows of the review (S-05 and S-06) are met by the stitching and placement, not by the RTL. From here on an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI with the mutants.
+The RTL is frozen at commit 8beb109, the last commit that changed ``rtl/``. It despreads MAC index i with the Walsh cover of floor(i / 2) (section "Descrambling and despreading"), holds one ``MAC_COUNT`` value for all slots of a half-slot, and rests the NLMS loop assertions from a stop or anchor until the next pilot chip's last product. The assertion change leaves the partition's logic as it was, and both levels were laid out again from this RTL. An RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI with the mutants.
 
 The freeze fixes the partition's outline, and the top's outline was settled round four copies of it (section "Floorplan"). Both are given in um.
 

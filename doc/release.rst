@@ -51,7 +51,7 @@ On the routed databases and hand-off netlists of the released layouts (run recor
    * - scan shift with routed delays from SDF, slow and fast (``own-sdf-shift``)
      - passes (Icarus, without timing checks)
    * - MBIST on the hand-off netlists (``own-mbist``)
-     - passes in 10,445 cycles; the faulty-macro run names macro 11
+     - passes, done read 10,445 cycles from the Update-DR that sets the run bit to the Capture-DR of the first status scan to show it; the faulty-macro run names macro 11
    * - hold buffers (``own-holdbuf``)
      - passes: partition 0.60%, top 1.86% of cell area
    * - flat timing (``own-flat-timing``)
