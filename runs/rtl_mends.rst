@@ -1,0 +1,67 @@
+Both levels laid out again from the mended RTL
+==============================================
+
+Commit 8beb109 mends three RTL faults (review cases V-01 to V-03): the despreader covered MAC index i with W128 of i instead of floor(i / 2), it read ``MAC_COUNT`` again for every slot of a half-slot's walk, and the assertion ``nlms_loop_bound`` stopped simulation on a stop accepted between a pilot chip's last product and the capture of its error. The first two change the top's netlist, so the top was laid out again by its flow. The machine's build folder was empty at the start of this pass, so the partition was laid out again too, from its synthesis, by the committed flow on 8 threads.
+
+Tests before and after
+----------------------
+
+The ``mac`` vectors hold MAC indices 1, 2, 3 and 5 among their 16 slots and active channels, with expected values from the corrected model (``mac_cover``). Two directed runs were added to the testbench. On commit 358dbd1's RTL, with the new vectors and testbench::
+
+    fail run/test=mac: BENCH FAIL: 0 errors, 15 output differences, after: DIFFERENCE 1: epoch 0 cycle 65093:
+        expected soft symbol 0x20000096, got soft symbol 0x20000002
+    ERROR at cycle ...: carrier 2 half-slot 0, MAC_COUNT 4 to 16 accepted in cycle 58 of the period of chip 840:
+        MAC slots 0xff0f, which are not slots 0 to N-1
+    %Error: ceq_carrier.sv:681: Assertion failed in lyrebird_ceq_tb.dut.u_carrier0.nlms_loop_bound: 'assert' failed.
+
+``workload``, ``cadence``, ``reset_core``, ``reset_tap`` and ``mbist_traffic`` also fail there, since their MAC symbols follow the new cover. On the mended RTL every run passes: at commit 8beb109 the earlier testbench with the new vectors (``signoff run --only lock,design,bench``, 16 of 16 items), and at commit 5848b35 the testbench with both new runs, with coverage and mutants (``mutants`` 2 of 2 items, survivors 8, 19 and 23). A sweep of the ``MAC_COUNT`` write over cycles 44 to 72 of chip 840's period, in all four directions, gave the new count up to cycle 50 and the old one from 51 on the mended RTL. A sweep of stops, restarts and MBIST starts over cycles 55 to 75 of training periods failed at cycle 65 alone on the earlier RTL, for each kind, and nowhere on the mended one.
+
+The partition's netlist
+-----------------------
+
+The assertion's counter has no load outside the assertions, and synthesis drops it, but the partition's synthesized netlist still changed: yosys and ABC took the cells in another order once the RTL text changed (47,707 against 47,821 wires, other cell counts; both syntheses repeat exactly). The two netlists were compared with ABC's ``cec`` after every flop was cut to a free Q input and compared D, clock and reset pins, the SRAMs and clock gates kept as black boxes with compared inputs, and the cell functions taken from the kit's typical Liberty::
+
+    3510 of 3510 flops matched by name, 4 SRAMs and 3 clock gates matched
+    11737 outputs compared:  Networks are equivalent.  Time = 6.22 sec
+    the same with one and2 turned into or2:  Networks are NOT EQUIVALENT
+
+So the logic is unchanged, but the layout from the new netlist is a new one. The clock gates' internal latches were not modelled, and yosys's own ``equiv_simple`` did not finish in 27 minutes.
+
+The partition's ECO rounds
+--------------------------
+
+The new partition came to its ECO rounds at -0.263 ns (``g_lane[3].u_lane.product_q[4]`` and twelve other lane endpoints). Three causes stopped the rounds, each already known from the top's rounds or new:
+
+- Round 2 stopped with ``RSZ-0074`` on ``_47630_/Y`` (a route to 1 of its 4 pins): round 1 had swapped the inputs of 8 gates, whose nets kept their old global routes (review case C-23, the top's C-16). The rounds now route those nets again and connect their pins again.
+- With placement estimates added to the rounds (the top's C-20), round 1's clock buffers for five early flops, made in the database alone, made the next ``repair_design`` stop with ``EST-0104`` (C-24). A scratch session on the hold-round database showed the same buffer made with ``insert_buffer`` lets repair run. The top's rounds now use ``insert_buffer`` for their port-register clock buffers; the partition's rounds go without the estimates, as on its layout signed off before.
+- Round 3 stopped with ``RSZ-0074`` on ``_04590_`` (1 of 2 pins): within one ``repair_timing`` a swap had taken a load off the net, and a later buffering move read the stale route (C-25). Setup repair in the partition's rounds now runs without pin swaps.
+
+==========  =========================  ==========  =====================
+round       setup outside scan (ns)    hold (ns)   nets routed again
+==========  =========================  ==========  =====================
+1           -0.263                     +0.015      721
+2           -0.005                     +0.023      577
+3           0.000                      +0.025      (no change)
+==========  =========================  ==========  =====================
+
+The partition's own chain check on the new layout fails its hops (242 um, chains 1, 2, 7, 9 and 11 over 150 um): the hop from ``scan_in[7]`` to ``scan_lockup_step31``, 35 um apart, runs through three hold cells in a row placed 11 to 44 um from the port and from each other. It stands in ``signoff/pending`` as ``scan_hops_partition``; no attempt was made.
+
+Partition sign-off
+------------------
+
+``signoff run signoff/ceq_carrier.toml --record`` from a clean checkout of commit ece30ea, the build folder of this pass linked in::
+
+    SIGNOFF PASS ceq_carrier: 29 passed; not applicable: lock, frozen, levels, faults, record
+    setup_slack_ns=0 hold_slack_ns=0.024765 power_mw=50.228 cell_area_um2=6.094e+05 synth_cells=47499
+
+``lock`` is not applicable in a checkout without the locked limits beside it; the limits in ``signoff/`` were compared with them before this pass and are unchanged.
+
+==================  ========================  ==========================
+figure              partition before          partition laid out again
+==================  ========================  ==========================
+setup (ns)          0.000                     0.000
+hold (ns)           +0.031                    +0.025
+power (mW)          50.26                     50.23
+cell area (um²)     613,509                   609,400
+wire (m)            1.80                      1.79
+==================  ========================  ==========================
