@@ -65,3 +65,44 @@ power (mW)          50.26                     50.23
 cell area (um²)     613,509                   609,400
 wire (m)            1.80                      1.79
 ==================  ========================  ==========================
+
+The top
+-------
+
+The top's synthesis of commit 8beb109 has 18,981 cells in ORFS's report. Its flow (the top's scripts of commit 57fc330) ran from the floorplan through placement, the clock tree, routing, the hold round (29 hold buffers, 691 nets routed again, 0 markers) and the antenna stage without a stop. The ECO rounds came in at -0.503 ns (``u_input_stage.smp_stop[1]`` to ``u_retimer.release_word[3]``, and paths from the packet handler to ``u_output_stage.out_data``), hold -0.014 ns, one SRAM pin over its slew limit and 10 early port registers, whose clock buffers ``insert_buffer`` now makes (C-24; with the database edits of commit b76e100 this round would have stopped with ``EST-0104``).
+
+``build/lyrebird_ceq/reports/7_eco.txt``::
+
+    round 1: setup -0.503 ns outside the scan controls, hold -0.014 ns, 1 SRAM pins over their slew limit, ..., 10 early
+    round 2: setup -1.122 ns outside the scan controls, hold 0.024 ns, 3 SRAM pins over their slew limit, ..., 6 early
+    round 3: setup -1.147 ns outside the scan controls, hold 0.031 ns, 0 SRAM pins over their slew limit, ..., 0 early
+    round 4: setup -0.869 ns outside the scan controls, hold 0.032 ns, 0 SRAM pins over their slew limit, ..., 0 early
+    round 5: setup -0.805 ns outside the scan controls, hold 0.032 ns, 0 SRAM pins over their slew limit, ..., 0 early
+
+=====  ==============  ======================================================================  ==================
+round  setup (ns)      worst path                                                              nets routed again
+=====  ==============  ======================================================================  ==================
+1      -0.503          ``u_input_stage.smp_stop[1]`` to ``u_retimer.release_word[3]``           1,460
+2      -1.122          ``u_input_stage.smp_stop[2]`` to ``u_retimer.head_word[83]``             477
+3      -1.147          ``u_descrambler.gen_carrier[3].state_q[14]`` to ``chip_real[60]``        96
+4      -0.869          the same path                                                           69
+5      -0.805          the same path (the stage ends after four rounds)                         none
+=====  ==============  ======================================================================  ==================
+
+Unlike the earlier rebuild (-1.547, -0.394, -0.015, 0.000 ns), the rounds did not converge: each round's repair left a new worst path about twice as bad as the last one before it, first on the stop flags that fan out to the retimer and then on one PN state bit of carrier 3's descrambler. The state bit's own net is short (four pins within 50 um), so the delay lies further along the path; which change of which round made it was not found, since the rounds print endpoints and not the paths' stages, and no round's database is kept.
+
+Round 1's detailed route took about 50 minutes and round 2's about 20, most of it in the router's "guides tiles" iterations, which run on one thread (7 to 8 minutes each); the stage took 77 minutes. 
+
+Top sign-off and own checks
+---------------------------
+
+``signoff run signoff/lyrebird_ceq.toml`` (not ``--record``) from a clean checkout of commit 8a37356, the partition's passing run in the same build folder::
+
+    fail setup/func/slow_1p08V_125C: -0.80543 ns (at least 0), u_descrambler.gen_carrier[3].state_q[14]$_DFFE_PN0P_/Q
+        to u_descrambler.chip_real[60]$_DFFE_PN0P_/D; 8 of 6095 endpoints miss, by 4.242 ns in all
+    fail slew/func/typ_1p20V_25C: 296.62 ps (at most 150), u_retimer.read_data[109]$_DFF_P_/CLK; 2 of 5872 pins over
+    SIGNOFF FAIL lyrebird_ceq (not signed off): 28 passed; failed: slack, clocks, record; not applicable: lock, frozen, faults
+
+Hold is +0.032 ns, power 228.3 mW, IR 0.532% (VDD) and 0.498% (VSS), and DRC, LVS and the gate-level runs pass. ``record`` fails because the top's recorded figures are those of the top before the mends.
+
+``make own-checks`` on the pair: X-check, scan shift, hold cells (partition 0.93%, top 3.04%), chain count, ends and balance, MBIST (done after 10,445 cycles; the faulty run names macro 11), the summed IR drop (0.665% VDD, 0.623% VSS) and the partition's clock skew (0.151 ns slow) pass. Flat timing fails at -0.011 ns (``u_carrier3/u_ports.chp_data[16]`` to ``u_descrambler.chip_real[60]``, slow corner), the top's clock span reads 0.363 ns, and the hops read 242 um (partition) and 658 um (top). Flat timing reads sign-off's worst endpoint 0.79 ns better, from the partition's port register, so the partition view's output arcs are the first suspect for the next attempt; that was not checked. The SDF shift run (``own_sdf_shift.py``, Icarus at both corners) had not finished when this record was written.

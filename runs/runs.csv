@@ -114,3 +114,15 @@ top_rebuild,both levels,own checks on that pair (xcheck; shift; hold buffers; MB
 top_rebuild,lyrebird_ceq,scratch rebuffer stage on the CTS database of the 02bdd36 rebuild (clknet_leaf_355_clk_regs over the fanout limit split; 1 pin moved to clock_split_1),,,,,,
 top_rebuild,both levels,CI .ci/run on a clean clone of 9720616 (empty HOME; exit 0),,,,,,
 top_rebuild,both levels,CI .ci/run on a clean clone of c5cb791 (empty HOME; exit 0; 13 minutes),,,,,,
+rtl_mends,both levels,bench on commit 358dbd1's RTL with the new vectors and tests (mac 15 output differences; mac_count_window slots 0xff0f; training_abort nlms_loop_bound),,,,,,
+rtl_mends,both levels,bench with coverage and mutants at commit 5848b35 (mutants 2 of 2 items; top survivors 8 19 23),,,,,,
+rtl_mends,ceq_carrier,synthesis of 8beb109 against 358dbd1 (netlists differ in cell order; ABC cec with flops matched by name: equivalent),,,,,,
+rtl_mends,ceq_carrier,ECO rounds of commit 358dbd1's script (round 2 RSZ-0074 on _47630_/Y; stopped),-0.149,,0.030,,,
+rtl_mends,ceq_carrier,ECO rounds of commit bd0851d with placement estimates (round 1 EST-0104 after database-made clock buffers; stopped),-0.263,,0.015,,,
+rtl_mends,ceq_carrier,ECO rounds of commit 57fc330 (round 3 RSZ-0074 on _04590_ within one repair; stopped),-0.073,,0.024,,,
+rtl_mends,ceq_carrier,ECO rounds of commit bb40d3b without pin swaps (-0.263 then -0.005 then 0.000),0.000,,0.025,,,
+rtl_mends,ceq_carrier,signoff --record (laid out again from 8beb109 by the flow of bb40d3b; clean checkout of ece30ea; SIGNOFF PASS 29 passed),0.000,,0.025,,0,609400
+rtl_mends,both levels,CI .ci/run on a clean clone of ffe36ee (empty HOME; exit 0; 12 minutes),,,,,,
+rtl_mends,lyrebird_ceq,ECO rounds of commit bb40d3b's flow on the top laid out from 8beb109 (-0.503 then -1.122 then -1.147 then -0.869; ended after four rounds),-0.805,,0.032,0,0,
+rtl_mends,lyrebird_ceq,signoff (not --record; clean checkout of 8a37356; SIGNOFF FAIL 28 passed: slack -0.805 ns; clocks slew 296.62 ps at 2 pins typ; record),-0.805,-4.242,0.032,,0,583750
+rtl_mends,both levels,own checks on that pair (xcheck; shift; hold cells; chain count ends balance; MBIST; IR sum; partition clock pass; flat timing -0.011 ns; top clock span 0.363 ns; hops 242 and 658 um),-0.011,,,,,
