@@ -63,6 +63,7 @@ Open (each miss stands in `signoff/pending` with its figure and cause):
 - the scan hops of both levels: partition 242 um (`scan_hops_partition`), top 658 um (`scan_hops_top`), through hold cells on the scan paths; no attempt made at hold cells;
 - the own clock check's top part, 0.363 ns at the slow corner (`clock_ports_top_slow`), after three attempts;
 - the top's figures in the integration notes and the physical design document (clock insertion of the hand-off views, area, power) are those of the top of commit 9e97357's flow;
+- the scan shift with routed SDF delays on this pair: its Icarus runs had not finished when this commit landed, so it has no result;
 - `make signoff` in one go from an empty build folder was not run (this pass ran it in several starts of `make`).
 
 Weaknesses found and not yet mended: the partition's ECO rounds time the nets that repair changes with wire load models (`EST-0027`), as on its layout signed off before, because their database-made clock buffers and the placement estimates do not go together (C-24); its setup repair runs without pin swaps, while the top's keeps them and routes swapped nets again between rounds only (C-25). The repair round that both levels share still moves the neighbours of every new cell during legalization (C-05). The ECO rounds' port budgets take their reference register when the constraints are read, before the rounds change the clock, and the delay cells in front of the `scan_out` port buffers mend the one case that sign-off showed, not the cause. The own MBIST simulation gives every flop a 0.1 ns clock-to-output delay, so it cannot see a hold fault from clock skew, which is left to sign-off's timing. The SDF shift runs in Icarus without timing checks and leaves out the SRAMs' arcs. Sign-off's DRC did not check density. The partition's view of its clock insertion is about 0.3 ns short of the top's context behind the tree builder's shared buffer (C-13). `MAC_INDEX[c][j]` is read as slot j of chip 400 is despread, so a write of one entry in those 16 cycles applies to the half-slot or the next by its slot (interface, section "Timing of register writes"). No ECO script or patch outside the flow's chain is kept.
