@@ -15,8 +15,17 @@ source flow/scripts/common.tcl
 # A driver is sized for its extracted load with cap_margin to spare. The
 # rebuilt top of commit 02bdd36 still missed by 0.060 ns after three rounds,
 # so there are four.
+# A register's clock pin slower than clock_slew_limit at the slow corner gets
+# a clock buffer beside it. Sign-off's limit is 150 ps at the typical corner,
+# and an edge is slower at the slow corner, so the same figure there holds
+# the typical one with room.
+# From the second round on, a flop whose D still misses setup while the
+# paths from its Q have skew_room to spare gets up to three clock buffers
+# beside its clock pin, until its clock comes the miss and skew_margin later
+# (useful skew; the hold repair that follows takes up its D's short paths).
 set eco [dict create rounds 4 setup_margin 0.1 port_clock_spread 0.2 port_clock_buf sg13g2_buf_2 \
-    cap_margin 1.15 slew_limit 1.5 slew_buf sg13g2_buf_4]
+    cap_margin 1.15 slew_limit 1.5 slew_buf sg13g2_buf_4 clock_slew_limit 0.150 \
+    skew_room 1.0 skew_margin 0.05]
 
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -351,6 +360,59 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
         }
     }
 
+    # Register clock pins with slow edges
+    # On the top laid out from commit 8beb109's RTL, CTS left the level-6
+    # buffer clkbuf_6_43_0_clk_regs 1.1 mm west of its sinks, and the clock
+    # pins of u_retimer.read_data[109] and read_data[66] on its net read
+    # 0.365 and 0.238 ns at the slow corner (296.62 ps at the typical corner in
+    # sign-off, against 150 ps). The partitions' clock pins are block pins,
+    # which their own views judge, and stay.
+    set slow_clocks {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_hierarchical]} continue
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > [dict get $eco clock_slew_limit]} {
+            lappend slow_clocks [get_full_name $pin]
+            puts [format "clock pin %s: %.3f ns at the slow corner" [get_full_name $pin] $slew]
+        }
+    }
+
+    # Flops that miss setup with room behind them
+    # On the top laid out from commit 8beb109's RTL the descrambler's
+    # chip_real[68] to [71] missed by up to 0.321 ns at round 1 on a path of
+    # 45 cells from the PN state of carrier 3, clocked 0.02 to 0.4 ns before
+    # it, while the paths from their Q to the despreader had 6.4 ns to spare
+    # and their D's hold 0.27 ns. Sizing alone took them to -0.212 ns by
+    # round 3.
+    # (A path found by find_timing_paths lasts until the next search, so the
+    # misses are read out before the paths behind them are searched.)
+    set skewed {}
+    if {$round > 1} {
+        set missed {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] {
+            if {[get_full_name [get_property $path startpoint]] in {scan_en test_mode}} continue
+            set pin [get_property $path endpoint]
+            if {[get_property $pin lib_pin_name] ne "D"} continue
+            set cell [get_cells -of_objects $pin]
+            if {![regexp {^sg13g2_s?df} [get_property $cell ref_name]]} continue
+            set name [get_full_name $cell]
+            if {![dict exists $missed $name]} {
+                dict set missed $name [list [expr {-[get_property $path slack]}] $cell]
+            }
+        }
+        dict for {name entry} $missed {
+            lassign $entry miss cell
+            set q [get_pins -of_objects $cell -filter "lib_pin_name == Q"]
+            set behind [find_timing_paths -from $q -path_delay max]
+            if {[llength $behind] == 0} continue
+            set room [get_property $behind slack]
+            if {$room < [dict get $eco skew_room] + $miss} continue
+            dict set skewed $name [list $miss $room $cell]
+        }
+    }
+
     # Port registers clocked early
     set registers [port_registers]
     set total 0.0
@@ -371,11 +433,13 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     foreach entry [concat [lrange $ordered 0 4] [lrange $ordered end-4 end]] {
         puts [format "port register %s clocks at %.3f ns" {*}$entry]
     }
-    set line [format "round %d: setup %.3f ns outside the scan controls, hold %.3f ns, %d SRAM pins over their slew limit, %d port registers within %.3f ns of their mean %.3f ns, %d early" \
-        $round $setup $hold [llength $sram_pins] [llength $registers] $spread $mean [llength $early]]
+    set line [format "round %d: setup %.3f ns outside the scan controls, hold %.3f ns, %d SRAM pins over their slew limit, %d register clock pins over %.3f ns, %d flops to clock later, %d port registers within %.3f ns of their mean %.3f ns, %d early" \
+        $round $setup $hold [llength $sram_pins] [llength $slow_clocks] [dict get $eco clock_slew_limit] \
+        [dict size $skewed] [llength $registers] $spread $mean [llength $early]]
     puts $line
     puts $summary $line
-    if {$setup >= 0.0 && $hold >= 0.0 && [llength $sram_pins] == 0 && [llength $early] == 0} break
+    if {$setup >= 0.0 && $hold >= 0.0 && [llength $sram_pins] == 0 && [llength $slow_clocks] == 0
+        && [llength $early] == 0} break
     if {$round > $rounds} break
 
     # Cells as routed, and the net on each of their pins
@@ -416,12 +480,57 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
         puts [format "port register %s: %d clock buffers, clocks at %.3f ns against the mean %.3f ns" \
             $inst $count [clock_arrival $inst] $mean]
     }
+
+    # A clock buffer beside each slow clock pin; it takes the long wire's
+    # edge at its input and drives only that pin.
+    foreach name $slow_clocks {
+        set pin [get_pins $name]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+        set buffer [eco_name clock_slew]
+        insert_buffer -buffer_cell $clock_cell -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        puts "clock pin $name: buffered by $buffer"
+    }
+
+    # Clock buffers for flops that miss setup with room behind them
+    set port_set {}
+    foreach inst $registers {
+        dict set port_set $inst 1
+    }
+    dict for {name entry} $skewed {
+        lassign $entry miss room cell
+        set db_inst [sta::sta_to_db_inst $cell]
+        if {[dict exists $port_set [$db_inst getName]]} continue
+        set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] -> x y
+        set start [get_property $clock_pin arrival_max_rise]
+        set wanted [expr {$miss + [dict get $eco skew_margin]}]
+        for {set count 0} {$count < 3 && [get_property $clock_pin arrival_max_rise] - $start < $wanted} {incr count} {
+            set buffer [eco_name skew_clock]
+            insert_buffer -buffer_cell $clock_cell -load_pins $clock_pin -buffer_name $buffer \
+                -net_name ${buffer}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+        puts [format "flop %s: setup %.3f ns, %.3f ns behind Q, %d clock buffers, clock %.3f ns later" \
+            $name [expr {-$miss}] $room $count [expr {[get_property $clock_pin arrival_max_rise] - $start}]]
+    }
     global_connect
 
     # Slew and capacitance, setup, hold
+    # Setup repair leaves out the rebuffer move. On the top laid out from
+    # commit 8beb109's RTL it built two chains of 20 and 22 buffers in series
+    # (from rebuffer15746 and rebuffer15808; the database before the rounds
+    # has no chain of rebuffer cells) within 60 um, and sign-off's worst path,
+    # u_descrambler.gen_carrier[3].state_q[14] to chip_real[60] at -0.805 ns,
+    # spent 2.79 ns in the 22 of the second. That path read -1.147 ns in
+    # round 3, next to round 2's worst slack of -1.122 ns, so the move seems
+    # to have been taken as long as the path stayed near the worst slack of
+    # the moment (read from the rounds' figures, not traced in the resizer),
+    # and no later round takes buffers out. Sizing, pin swaps, cloning and
+    # load splitting remain.
     repair_design -slew_margin 15 -cap_margin 15
     size_for_load round$round
-    repair_timing -setup -setup_margin [dict get $eco setup_margin] -repair_tns 100 -skip_buffer_removal
+    repair_timing -setup -setup_margin [dict get $eco setup_margin] -repair_tns 100 -skip_buffer_removal \
+        -sequence "sizeup,swap,clone,split"
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 
     # Latch inputs left by hold repair (RSZ-0064: a borrowing latch shows a
