@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+import threading
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -23,6 +24,35 @@ CORNERS = {
     "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
+
+# Capacitance scale of each corner
+# Sign-off reads our extraction at each corner with the SPEF's capacitance
+# unit scaled (its parasitics folder holds copies with *C_UNIT 1.12 PF at
+# slow_1p08V_125C and 0.88 PF at fast_1p32V_m40C), and so do the sessions
+# here. Before this, they read the nominal SPEF at both corners.
+CAP_SCALE = {"slow": "1.12", "fast": "0.88"}
+UNIT_LINE = re.compile(r"^\*C_UNIT 1 PF$", re.MULTILINE)
+_scaled = {}
+_scaled_lock = threading.Lock()
+
+
+def scaled_spef(source, corner, work):
+    """A copy of a SPEF in the work folder with the corner's capacitance unit."""
+    if source is None:
+        return None
+    with _scaled_lock:
+        key = (str(source), corner)
+        if key not in _scaled:
+            text = Path(source).read_text()
+            text, count = UNIT_LINE.subn(f"*C_UNIT {CAP_SCALE[corner]} PF", text)
+            if count != 1:
+                raise RuntimeError(f"{source}: {count} lines '*C_UNIT 1 PF', not one")
+            # Both levels' SPEFs are called final.spef, so a copy is numbered
+            target = Path(work) / f"scaled{len(_scaled)}_{Path(source).stem}_{corner}.spef"
+            target.write_text(text)
+            _scaled[key] = target
+        return _scaled[key]
+
 
 # Masters with no signal pin (fill) are left out of the netlists
 NETLIST_TCL = """read_db {database}
@@ -97,8 +127,8 @@ def environment(level, task, mode, corner, inputs, folder, paths=0):
         "FLAT_LIBS": " ".join(str(file) for file in libraries(corner)),
         "FLAT_TOP_NETLIST": str(inputs["top_netlist"]),
         "FLAT_CARRIER_NETLIST": str(inputs["carrier_netlist"]),
-        "FLAT_TOP_SPEF": str(inputs["top_spef"] or ""),
-        "FLAT_CARRIER_SPEF": str(inputs["carrier_spef"]),
+        "FLAT_TOP_SPEF": str(scaled_spef(inputs["top_spef"], corner, Path(folder).parent) or ""),
+        "FLAT_CARRIER_SPEF": str(scaled_spef(inputs["carrier_spef"], corner, Path(folder).parent)),
         "FLAT_PATHS": str(paths),
         "FLAT_ROOT": str(ROOT),
         "FLAT_WORK": str(folder),
