@@ -406,7 +406,7 @@ The causes of C-18 (run record "The top rebuilt by the committed flow") are C-19
 Check against IS-856 and the register timing
 --------------------------------------------
 
-A check of the design against the standards that the specification names and against its own register timing found V-01 to V-05. Laying both levels out again from the mended RTL found C-23 to C-25.
+A check of the design against the standards that the specification names and against its own register timing found V-01 to V-05. Laying both levels out again from the mended RTL found C-23 to C-28.
 
 .. list-table::
    :header-rows: 1
@@ -457,3 +457,18 @@ A check of the design against the standards that the specification names and aga
      - medium
      - The partition's setup repair runs without pin swaps (commit bb40d3b); its rounds read -0.263, -0.005 and 0.000 ns. The top's rounds keep them.
      - the partition's ECO log
+   * - C-26
+     - The top's ECO rounds did not converge (-0.503, -1.122, -1.147, -0.869, -0.805 ns). Their setup repair's rebuffer move built two chains of 20 and 22 single-fanout buffers within 60 um, where the database before the rounds had none, and sign-off's worst path, from ``u_descrambler.gen_carrier[3].state_q[14]`` to ``chip_real[60]``, spent 2.79 ns in the 22. The path read -1.147 ns in round 3, about round 2's worst slack of -1.122 ns, and no round takes buffers out.
+     - high
+     - The rounds' setup repair leaves out the rebuffer move, as the stage after the tree does (commit 4fe0541). Sizing alone then left the descrambler's ``chip_real[68]`` to ``[71]`` at -0.200 ns (45 cells from the PN state, with 6.4 ns to spare behind their Q), so from round 2 a flop that still misses with 1 ns more than its miss to spare behind its Q gets up to three clock buffers in front of its clock pin.
+     - the top's ECO log; sign-off's slack
+   * - C-27
+     - Sign-off read 296.62 ps at the typical corner at ``u_retimer.read_data[109]`` and ``[66]``, against 150 ps: the clock-tree stage left the branch buffer ``clkbuf_6_43_0_clk_regs`` 1.1 mm west of the six sinks on its net, across a partition.
+     - medium
+     - The top's rounds put an ``sg13g2_buf_2`` beside any register clock pin over 0.150 ns at the slow corner (commit 4fe0541); round 1 buffered the two, and round 2 read none over. The tree itself was not mended.
+     - sign-off's clocks
+   * - C-28
+     - The own flat timing and clock checks read the nominal SPEF at both corners, where sign-off reads it with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. On the top of commit 8beb109's RTL and flow bb40d3b flat timing therefore read -0.011 ns against sign-off's -0.805 ns, and the difference was put down to the partition view's arcs, which was wrong.
+     - medium
+     - Both checks read a scaled copy of each SPEF per corner (commit 6ca9e64). Read so, flat timing on that layout reads func at the slow corner -0.805 ns, 4.243 ns in all, as sign-off does.
+     - a run of the flat check on that layout, func at the slow corner

@@ -429,7 +429,7 @@ Global routing uses layer reductions of 0.2 on Metal2 and Metal3 and 0.1 above. 
 
 At the top, global routing takes 5% off every layer. The crowded cells are in the channel under the retimer pair, and with 15% off Metal2 and Metal3 they sent one input-stage net 2.2 mm round the south-east partition (-5.16 ns after repair). At 5% the trial's global route converged in 14 s and repair met setup. After the clock tree, setup repair at the top had strung 40 single-fanout ``rebuffer`` buffers in a row on a side load of ``u_despreader.carrier[1]``, so a stage of its own removes every chain of such buffers and repairs setup again without rebuffering (85 buffers on the trial placement, setup from -1.03 to -0.61 ns). The repair round on extracted wires is the scripted ECO on the routed database at both levels. It buffers far SRAM outputs, mends slew and capacitance, repairs setup and then hold, and gives delay cells to latch inputs that hold repair leaves, all in one incremental route. Setup repair came into the round because detailed routing detours the top's long nets round its macros. On the revision's first routed top the output stage's read of the packet handler, 1.4 mm away, read 0.77 ns worse than at global route, and the round took the extracted flow-mode slack from -1.07 ns to -0.034 ns (the rest on ``scan_en``, which every sign-off mode holds constant). A latch that borrows reads a setup slack of exactly zero at its D pin, so ``repair_timing`` leaves hold misses there (RSZ-0064). The partition's stepping latches right behind ``scan_in`` were such a case, and two ``sg13g2_dlygate4sd1_1`` cells in front of each of the 14 took them from -0.084 ns to +0.064 ns. At the top a last stage follows on extracted wires. It puts antenna diodes first and then repairs slew and capacitance with them in place, because the repair round's diodes come after its electrical repair and had left two retimer data pins at three times their slew limit and two drivers over 300 fF. Up to two more antenna rounds follow while a net is over the ratio, and the top's repairs keep a 30% antenna margin.
 
-The top ends with ECO rounds on its routed database. Our extraction is nominal, while sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, so a round extracts the wires and writes one SPEF per corner with the same scale before it repairs anything. On the routed top of commit 953a618's flow that scale turned the flow's 0.000 ns into -0.630 ns on five band-crossing endpoints. A round buffers SRAM input pins over their slew limit (one retimer data net ran 2.1 mm round the macro for a 420 um span and read 2.30 ns against 0.595 ns), adds a clock buffer in front of any port register more than 0.2 ns before the port registers' mean, and repairs slew, capacitance, setup to 0.1 ns and hold. Unchanged cells are locked while the new and resized ones are legalized, so a round routes only a hundred nets or so again. The margin of 0.1 ns is there because the repair sees the nets of changed cells without their extracted wires, and rerouted paths came back up to 0.2 ns slower than it had estimated. Before commit b76e100 the resizer had no estimate at all for such nets and timed them with wire load models, that is with no wire (``EST-0027``); every net is now estimated from placement before the extracted wires are read, so a changed net falls back to its placement estimate. ``repair_design`` judges a net by its own estimate of the wire too, and on the top rebuilt at commit 02bdd36 it left four drivers of 880 um nets across the band at 302 to 326 fF against 300 fF, where placement had estimated 0.57 of the extracted capacitance. A round therefore reads the slow corner once more with 15% more capacitance and gives any driver over its limit the next drive strength of its cell until none is. On that reading a net whose edge is slower than 1.5 ns also gets the next drive strength of its driver, or an ``sg13g2_buf_4`` beside a driver that has none (delay cells, partitions, macros and clock nets stay as they are): the same top's MBIST collar path missed by 0.060 ns through an ``o21ai_1`` and a ``nand4_1`` with 1.89 ns and 1.69 ns edges on band-wide wires, and the rule found 30 such drivers on it. The stage stops after a round that finds nothing, or after four (run record "Top ECO rounds at sign-off's corner scale"). A last stage of its own then puts the smallest delay cell in front of every ``scan_out`` port buffer. Sign-off times those ports' hold against the register tree's mean arrival with no output delay, and a tail beside its pin may clock up to 0.2 ns before that mean (the rounds' window for port registers) while its clock-to-output and the port buffer take about 0.2 ns at the fast corner: on the rebuild at commit 2c6e5a9 three ports missed by up to 0.007 ns, which the rounds had not seen, because the port budgets' reference register is chosen when the constraints are read, before the rounds' clock buffers and extraction (run record "The top rebuilt by the committed flow").
+The top ends with ECO rounds on its routed database. Our extraction is nominal, while sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, so a round extracts the wires and writes one SPEF per corner with the same scale before it repairs anything. On the routed top of commit 953a618's flow that scale turned the flow's 0.000 ns into -0.630 ns on five band-crossing endpoints. A round buffers SRAM input pins over their slew limit (one retimer data net ran 2.1 mm round the macro for a 420 um span and read 2.30 ns against 0.595 ns), adds a clock buffer in front of any port register more than 0.2 ns before the port registers' mean, and repairs slew, capacitance, setup to 0.1 ns and hold. Unchanged cells are locked while the new and resized ones are legalized, so a round routes only a hundred nets or so again. The margin of 0.1 ns is there because the repair sees the nets of changed cells without their extracted wires, and rerouted paths came back up to 0.2 ns slower than it had estimated. Before commit b76e100 the resizer had no estimate at all for such nets and timed them with wire load models, that is with no wire (``EST-0027``); every net is now estimated from placement before the extracted wires are read, so a changed net falls back to its placement estimate. ``repair_design`` judges a net by its own estimate of the wire too, and on the top rebuilt at commit 02bdd36 it left four drivers of 880 um nets across the band at 302 to 326 fF against 300 fF, where placement had estimated 0.57 of the extracted capacitance. A round therefore reads the slow corner once more with 15% more capacitance and gives any driver over its limit the next drive strength of its cell until none is. On that reading a net whose edge is slower than 1.5 ns also gets the next drive strength of its driver, or an ``sg13g2_buf_4`` beside a driver that has none (delay cells, partitions, macros and clock nets stay as they are): the same top's MBIST collar path missed by 0.060 ns through an ``o21ai_1`` and a ``nand4_1`` with 1.89 ns and 1.69 ns edges on band-wide wires, and the rule found 30 such drivers on it. The stage stops after a round that finds nothing, or after four (run record "Top ECO rounds at sign-off's corner scale"). Setup repair in the rounds leaves out the rebuffer move, as the rebuffer stage after the tree does: on the top laid out from commit 8beb109's RTL it built two chains of 20 and 22 single-fanout buffers within 60 um, and sign-off's worst path, -0.805 ns from the PN state of carrier 3 to the descrambler's ``chip_real[60]``, spent 2.79 ns in one of them. A register clock pin slower than 0.150 ns at the slow corner gets an ``sg13g2_buf_2`` beside it, since the clock-tree stage can leave a branch buffer far from its sinks when a partition stands in between (``clkbuf_6_43_0_clk_regs`` stood 1.1 mm west of the six sinks on its net, and two retimer clock pins read 296.62 ps at the typical corner in sign-off against 150 ps). From the second round on, a flop whose D still misses setup while its Q's paths have 1 ns more than the miss to spare takes up to three such buffers in front of its clock pin, until it clocks the miss and 0.05 ns later; the hold repair of the same round then pads its D's short paths. Port registers are left to their own rule. Sizing alone had taken the descrambler's ``chip_real[68]`` to ``[71]`` only from -0.321 to -0.200 ns, 45 cells behind the PN state, while their Q paths to the despreader had 6.4 ns to spare. A last stage of its own then puts the smallest delay cell in front of every ``scan_out`` port buffer. Sign-off times those ports' hold against the register tree's mean arrival with no output delay, and a tail beside its pin may clock up to 0.2 ns before that mean (the rounds' window for port registers) while its clock-to-output and the port buffer take about 0.2 ns at the fast corner: on the rebuild at commit 2c6e5a9 three ports missed by up to 0.007 ns, which the rounds had not seen, because the port budgets' reference register is chosen when the constraints are read, before the rounds' clock buffers and extraction (run record "The top rebuilt by the committed flow").
 
 The partition has ECO rounds of the same kind between its hold round and fill (``flow/scripts/eco_carrier.tcl``). Besides slew, capacitance, setup and hold, a round gives every flop on ``clk`` that clocks more than 0.22 ns before the latest flop at the slow corner an ``sg13g2_buf_2`` in front of its clock pin. On the layout of commit ecb782d's flow nine flops clocked 0.10 to 0.15 ns ahead of all the others, two behind the normalizer's clock gate and seven on leaf nets of the register tree, and the skew among the flops read 0.317 ns; one round buffered the nine and routed 48 nets again (run record "Partition clock ECO, a trial on a scratch copy").
 

@@ -106,3 +106,30 @@ Top sign-off and own checks
 Hold is +0.032 ns, power 228.3 mW, IR 0.532% (VDD) and 0.498% (VSS), and DRC, LVS and the gate-level runs pass. ``record`` fails because the top's recorded figures are those of the top before the mends.
 
 ``make own-checks`` on the pair: X-check, scan shift, hold cells (partition 0.93%, top 3.04%), chain count, ends and balance, MBIST (done after 10,445 cycles; the faulty run names macro 11), the summed IR drop (0.665% VDD, 0.623% VSS) and the partition's clock skew (0.151 ns slow) pass. Flat timing fails at -0.011 ns (``u_carrier3/u_ports.chp_data[16]`` to ``u_descrambler.chip_real[60]``, slow corner), the top's clock span reads 0.363 ns, and the hops read 242 um (partition) and 658 um (top). Flat timing reads sign-off's worst endpoint 0.79 ns better, from the partition's port register, so the partition view's output arcs are the first suspect for the next attempt; that was not checked. The SDF shift run (``own_sdf_shift.py``, Icarus at both corners) had not finished when this record was written.
+
+Top ECO rounds again
+--------------------
+
+The rounds' first run above was read back from the routed database that it left. The two misses of sign-off were taken to their causes (review cases C-26 and C-27):
+
+- Before the rounds the top had no chain of single-fanout ``rebuffer`` buffers; after them it had two, of 20 and 22 buffers within 60 um (from ``rebuffer15746`` and ``rebuffer15808``). Sign-off's worst path ran from ``_22309_`` through the 22 to ``chip_real[60]`` and spent 2.79 ns in them. The path read -1.147 ns in round 3, about round 2's worst slack (-1.122 ns).
+- ``clkbuf_6_43_0_clk_regs`` stood at x = 2,171 um, and its net's other sinks at x = 3,224 to 3,432 um, so the clock pins of ``u_retimer.read_data[109]`` and ``[66]`` read 0.365 and 0.238 ns at the slow corner (296.62 ps at the typical corner in sign-off). That is so from the clock-tree stage on.
+
+Round 1 was tried on a scratch session of the routed database (extraction and repair only, no route): setup repair as before took the rounds' reading from -0.503 ns to -0.14 ns on its estimates with 30 new buffers, and without the rebuffer move to -0.23 ns with none. A first run of the rounds with setup repair without the rebuffer move and with the clock-pin buffers read, by round::
+
+    round 1: setup -0.503 ns, hold -0.014 ns, 1 SRAM pins over their slew limit, 2 register clock pins over 0.150 ns, ...
+    round 2: setup -4.824 ns (u_input_stage.smp_stop[0] to the first retimer SRAM's A_ADDR[1]), 8 SRAM pins over ...
+    round 3: setup -0.212 ns (u_descrambler.gen_carrier[3].state_q[3] to chip_real[70])
+    round 4: setup -0.217 ns
+    round 5: setup -0.200 ns
+
+It stopped before it wrote its database, because the script was edited while the stage ran and the tool reads its script as it goes. On the same routed database, ``chip_real[56]`` to ``[71]`` clock within 0.03 ns of one another, the paths from their Q to the despreader have 6.1 to 6.7 ns to spare, and their D's hold 0.27 to 0.33 ns. So the rounds now also give a flop that still misses from round 2 on, with 1 ns more than its miss to spare behind its Q, up to three clock buffers (commit 4fe0541). The run of the committed stage (``make top-eco``, 8 threads, 95 minutes) read::
+
+    round 1: setup -0.503 ns outside the scan controls, hold -0.014 ns, 1 SRAM pins over their slew limit, 2 register clock pins over 0.150 ns, 0 flops to clock later, ..., 10 early
+    round 2: setup -4.824 ns outside the scan controls, hold 0.024 ns, 8 SRAM pins over their slew limit, 0 register clock pins over 0.150 ns, 70 flops to clock later, ..., 6 early
+    round 3: setup 0.000 ns outside the scan controls, hold -0.031 ns, 1 SRAM pins over their slew limit, 0 register clock pins over 0.150 ns, 0 flops to clock later, ..., 0 early
+    round 4: setup -0.029 ns outside the scan controls, hold 0.032 ns, 1 SRAM pins over their slew limit, 0 register clock pins over 0.150 ns, 1 flops to clock later, ..., 0 early
+    round 5: setup 0.000 ns outside the scan controls, hold 0.032 ns, 0 SRAM pins over their slew limit, 0 register clock pins over 0.150 ns, 0 flops to clock later, ..., 0 early
+    ECO rounds: 0 markers
+
+Round 2 gave 69 flops one to three clock buffers (0.13 to 0.33 ns later), most of them the retimer's head and release words behind the stop flags and the four ``chip_real`` endpoints. Round 2's route (871 nets) took about 50 minutes, most of it in the router's one-thread "guides tiles" iterations.
