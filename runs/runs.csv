@@ -127,3 +127,6 @@ rtl_mends,lyrebird_ceq,ECO rounds of commit bb40d3b's flow on the top laid out f
 rtl_mends,lyrebird_ceq,signoff (not --record; clean checkout of 8a37356; SIGNOFF FAIL 28 passed: slack -0.805 ns; clocks slew 296.62 ps at 2 pins typ; record),-0.805,-4.242,0.032,,0,583750
 rtl_mends,both levels,own checks on that pair (xcheck; shift; hold cells; chain count ends balance; MBIST; IR sum; partition clock pass; flat timing -0.011 ns; top clock span 0.363 ns; hops 242 and 658 um),-0.011,,,,,
 rtl_mends,both levels,CI .ci/run on a clean clone of a3bc8b1 (empty HOME; exit 0; 14 minutes),,,,,,
+top_eco_again,lyrebird_ceq,ECO rounds of commit 4fe0541 on the top laid out from 8beb109 (-0.503 then -4.824 then 0.000 then -0.029 then 0.000; 0 markers),0.000,,0.032,0,0,
+top_eco_again,lyrebird_ceq,signoff --record (clean checkout of 0738c79; SIGNOFF PASS 30 passed),0.000,,0.034,,0,585197
+top_eco_again,both levels,own sdf_shift on that pair (both corners; PASS),,,,,,
