@@ -130,7 +130,7 @@ Clocks
      - 25 MHz, asynchronous to ``clk``
      - the chip's JTAG port
 
-The Liberty model gives the insertion delay from the ``clk`` pin to the block's registers, and the chip's tree should balance the block against the front end and the decoder with it. Sign-off of the routed levels gives these mean arrivals at the registers (the top as the flow of commit 9e97357 rebuilt it, with the partition of commit 02bdd36's flow):
+The Liberty model gives the insertion delay from the ``clk`` pin to the block's registers, and the chip's tree should balance the block against the front end and the decoder with it. Sign-off of the routed levels gives these mean arrivals at the registers (both levels laid out from commit 8beb109's RTL, the top's ECO rounds by the flow of commit 4fe0541; sign-off runs of commits ece30ea and 0738c79):
 
 .. list-table::
    :header-rows: 1
@@ -140,17 +140,17 @@ The Liberty model gives the insertion delay from the ``clk`` pin to the block's 
      - typical
      - fast
    * - ``lyrebird_ceq``, ``clk``
-     - 3.358 ns
-     - 2.143 ns
-     - 1.476 ns
+     - 3.657 ns
+     - 2.324 ns
+     - 1.597 ns
    * - ``lyrebird_ceq``, ``tck``
-     - 1.205 ns
-     - 0.759 ns
-     - 0.513 ns
+     - 0.912 ns
+     - 0.574 ns
+     - 0.385 ns
    * - ``ceq_carrier``, ``clk``
-     - 2.070 ns
-     - 1.304 ns
-     - 0.884 ns
+     - 2.062 ns
+     - 1.300 ns
+     - 0.882 ns
 
 The partition's figure counts from its own ``clk`` pin. The top balances its tree against it, so the top's figure already holds the partitions. The port budgets that the block was closed against, one cycle of ``clk`` shared between the block and its neighbours, are in the plan (section "Port budgets"). In scan shift, ``tck`` must run in phase with ``clk``, because chain 15 passes through the TCK-domain data registers.
 
@@ -256,7 +256,7 @@ What the chip must add
 What sign-off did not check
 ---------------------------
 
-Both levels end SIGNOFF PASS (run record "Top ECO rounds at sign-off's corner scale"). The following lay outside it:
+Both levels end SIGNOFF PASS (run record "Both levels laid out again from the mended RTL", section "Top ECO rounds again"). The following lay outside it:
 
 - the insides of the SRAM macros, which DRC and LVS take as the kit's black boxes, and at the top the partitions, which passed their own run;
 - density, as above;
@@ -264,4 +264,4 @@ Both levels end SIGNOFF PASS (run record "Top ECO rounds at sign-off's corner sc
 - flat timing of the top with its partitions, which the project checks itself (setup and hold met in every mode at both corners, no setup path left through the partitions' ``scan_in`` pins outside shift). Sign-off times the top with the partitions' views, whose clock insertion is measured behind a strong buffer at the partition's clock port; behind the top's tree, which drives two partitions from one buffer over a long wire, the partitions' port registers clock about 0.3 ns later than the views say at the slow corner (run record "The partitions' clock in the top's context"), and the flat check, which links the partitions' netlists, is the one that sees that;
 - timing checks in simulation: the project's scan shift with routed delays from SDF (both levels, slow and fast corners) runs in Icarus, which has no timing checks, so it shows that every chain shifts with those delays but not its setup or hold margin, and MBIST was simulated without SDF.
 
-Two of the project's own checks still fail on the routed top: scan hops over 150 um on five chains (up to 691 um, through a hold delay cell), and the skew between the top's port flops and the partitions' port registers at the slow corner (0.399 ns against the plan's 0.30 ns). Sign-off's shift mode meets timing at the 40 ns shift period with those hops, and the project's flat timing meets setup and hold with that skew in every mode.
+Three of the project's own checks still fail on the routed pair: scan hops over 150 um on every chain of the top (up to 658 um) and on five of the partition's (up to 242 um, through hold cells), and the skew between the top's port flops and the partitions' port registers at the slow corner (0.628 ns against the plan's 0.30 ns, of which the ECO rounds' clock buffers on three ``chip_real`` flops of the descrambler take 0.25 ns). Sign-off's shift mode meets timing at the 40 ns shift period with those hops, and the project's flat timing, read with sign-off's capacitance scale, meets setup and hold with that skew in every mode at both corners.

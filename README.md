@@ -2,14 +2,15 @@
 
 Lyrebird-CEQ is the four-carrier chip equalizer of an EV-DO Rev B forward link, in IHP SG13G2 at 117.9648 MHz (96 cycles per chip). It sits between the digital front end and the turbo decoder. Each carrier has its own hardened partition, `ceq_carrier`, which keeps one half-slot of half-chip samples from two antennas, trains a 128-tap fractionally spaced NLMS equalizer on every 96-chip pilot burst and filters the chips that follow. The top level, `lyrebird_ceq`, places the partition four times, descrambles and despreads the equalized chips into soft symbols, releases every soft symbol exactly 49,152 cycles after its reference sample, and holds the configuration packet handler, the MBIST controller and an IEEE 1149.1 TAP.
 
-The RTL is frozen at commit 8beb109 (doc/plan.rst, section "RTL freeze"). Both levels were laid out from it by the committed flow of commit bb40d3b, from an empty build folder (run record `runs/rtl_mends.rst`). The partition ends **SIGNOFF PASS**. The top is **not signed off**: its ECO rounds did not converge and ended at -0.805 ns setup in the flow's own reading, and its sign-off run from a clean checkout of commit 8a37356 ended `SIGNOFF FAIL lyrebird_ceq: 28 passed; failed: slack, clocks, record`. The top signed off before (commit 9e97357's flow) was built from the RTL before the mends, and its build folder is gone. The partition's figures below come from its sign-off run, recorded in `runs/signoff.csv` (`--record`, from a clean checkout of commit ece30ea), and from the own checks that could run on it and on the RTL. The top's row in `runs/signoff.csv` is still that of the top before the mends, since its run on the new layout was not recorded. Release 1.0 (doc/release.rst) predates the RTL mends of commit 8beb109, and no release has been made since.
+The RTL is frozen at commit 8beb109 (doc/plan.rst, section "RTL freeze"). Both levels were laid out from it by the committed flow, from an empty build folder: the partition and the top's stages up to its antenna stage by the flow of commit bb40d3b, and the top's ECO rounds and the stages after them by the flow of commit 4fe0541 (run record `runs/rtl_mends.rst`, sections "Both levels laid out again from the mended RTL" and "Top ECO rounds again"). Both levels end **SIGNOFF PASS**, each run with `--record` from a clean checkout (partition: commit ece30ea; top: commit 0738c79), and their rows in `runs/signoff.csv` are those runs. The figures below come from those two runs and from the own checks on the same pair of layouts. Release 1.0 (doc/release.rst) predates the RTL mends of commit 8beb109, and no release has been made since.
 
 - Partition `ceq_carrier`: `SIGNOFF PASS ceq_carrier: 29 passed` (setup 0.000 ns by latch time borrowing, hold +0.025 ns, 50.23 mW, 609,400 um², DRC and LVS clean).
-- Top `lyrebird_ceq`: laid out to its final database and hand-off; ECO rounds -0.503, -1.122, -1.147, -0.869 ns, and -0.805 ns after the fourth (worst path `u_descrambler.gen_carrier[3].state_q[14]` to `chip_real[60]`); `signoff run` (clean checkout of commit 8a37356): SIGNOFF FAIL, 28 passed; setup -0.805 ns at the slow corner (8 endpoints), clock slew 296.62 ps against 150 ps at two retimer clock pins at the typical corner, `record` against the earlier top; hold +0.032 ns, 228.3 mW, IR 0.532% (VDD), DRC and LVS clean.
+- Top `lyrebird_ceq`: `SIGNOFF PASS lyrebird_ceq: 30 passed` (setup 0.000 ns by latch time borrowing, hold +0.034 ns, 228.93 mW with its four partitions, 585,197 um², IR 0.533% (VDD), clock-pin slew 85.55 ps at the typical corner, DRC and LVS clean). Its ECO rounds read -0.503, -4.824, 0.000, -0.029 and then 0.000 ns with no router marker.
+- The ECO rounds at the top repair setup without the rebuffer move, which had built chains of 20 and 22 buffers in series and cost sign-off's worst path 2.79 ns (review case C-26), buffer any register clock pin over 0.150 ns at the slow corner (C-27), and from round 2 give a flop that still misses setup, with room behind its Q, up to three clock buffers in front of its clock pin.
 - The RTL mends: MAC index i is despread with the IS-856 cover W128 of floor(i / 2), on I for even and on Q for odd i; one `MAC_COUNT` value holds for all slots of a half-slot; the NLMS loop assertions rest from a stop or anchor until the next pilot chip's last product (review cases V-01 to V-03, tests `mac`, `mac_count_window` and `training_abort`, each failing on the earlier RTL).
-- The own checks hold each target to its own pending key (V-04), and the hold-cell count takes every delay cell and every cell that a hold stage names (V-05).
+- The own flat timing and clock checks read each corner with sign-off's capacitance scale (C-28); read at the nominal capacitance, flat timing had put the top's earlier miss at -0.011 ns where sign-off read -0.805 ns.
 
-![Routed top level, not signed off: four partitions round the band and the full-height spine](runs/lyrebird_ceq_routed.png)
+![Routed top level: four partitions round the band and the full-height spine](runs/lyrebird_ceq_routed.png)
 
 ![Routed partition](runs/ceq_carrier_routed.png)
 
@@ -26,19 +27,19 @@ The figures come from the layouts named above and their sign-off runs, and the R
 | top cells | about 12,000 planned, 24,000 locked | 18,975 as synthesized, buffers included (sign-off `size`) | over the plan |
 | partition outline (frozen) | at most 1,815,300 um² | 1,652.16 x 1,098.72 um, 1,815,261 um² | met |
 | top outline | about 1.6:1, at most 9,500,000 um² | 3,864.48 x 2,457.84 um, 1.572:1, 9,498,274 um² | met |
-| setup and hold, every mode, both corners, extracted | no violation | partition: setup 0.000 ns (latch time borrowing), hold +0.025 ns; top: setup -0.805 ns at the slow corner in func, capture, mbist and jtag (`u_descrambler.gen_carrier[3].state_q[14]` to `chip_real[60]`, 8 endpoints), hold +0.032 ns | partition met, top open |
-| power at the peak (all four carriers training) | reported | partition 50.23 mW, top 228.3 mW with its four partitions, in the window the workload run prints (172,049 to 308,883 ns) | reported |
-| static IR drop | 0.25% in the partition, 1.35% from the taps, 2% summed at 1.25 x peak | partition 0.12%; top 0.532% (VDD) and 0.498% (VSS) from its taps; summed at 1.25 times the peak 0.665% (VDD) and 0.623% (VSS) (`scripts/own_ir.py`) | met |
-| hold cells | under 10% of cell area | partition 0.93% (306 cells), top 3.04% (1,073 cells), delay cells included, on the final databases (`scripts/own_holdbuf.py`) | met |
+| setup and hold, every mode, both corners, extracted | no violation | partition: setup 0.000 ns (latch time borrowing), hold +0.025 ns; top: setup 0.000 ns (latch time borrowing), hold +0.034 ns | met |
+| power at the peak (all four carriers training) | reported | partition 50.23 mW, top 228.93 mW with its four partitions, in the window the workload run prints (172,049 to 308,883 ns) | reported |
+| static IR drop | 0.25% in the partition, 1.35% from the taps, 2% summed at 1.25 x peak | partition 0.11%; top 0.533% (VDD) and 0.511% (VSS) from its taps; summed at 1.25 times the peak 0.666% (VDD) and 0.640% (VSS) (`scripts/own_ir.py`) | met |
+| hold cells | under 10% of cell area | partition 0.93% (306 cells), top 3.10% (1,097 cells), delay cells included, on the final databases (`scripts/own_holdbuf.py`) | met |
 | scan chains | 16, within 5% | 16 segments of 219 or 220 bits per partition (spread 0.5%); top chains of 1,211 to 1,216 flops with their segments (spread 0.4%) | met |
 | scan hops | at most 150 um, pins included | partition 242 um (chains 1, 2, 7, 9 and 11 have one hop each of 155 to 242 um; the longest runs through three hold cells in a row between `scan_in[7]` and its first stepping latch, 35 um apart); top 658 um (every chain has one to three hops over the limit, chains 0 to 2 up to 612 to 658 um, the others 151 to 203 um, some of them the partition's own) | open (`scan_hops_partition`, `scan_hops_top`) |
-| clock tree skew (own check) | 0.30 ns | partition flops 0.151 ns (slow), 0.067 ns (fast); top port flops against partition port registers 0.363 ns (slow), 0.182 ns (fast), since the tree builder hangs two partitions on one buffer over a long wire (`runs/partition_clock_context.rst`) | top open (`clock_ports_top_slow`), partition met |
-| flat timing (own check) | no violation | setup -0.011 ns at the slow corner in func, capture and jtag (`u_carrier3/u_ports.chp_data[16]` to `u_descrambler.chip_real[60]`); hold met at both corners | open (`flat_timing`) |
+| clock tree skew (own check, with sign-off's capacitance scale) | 0.30 ns | partition flops 0.160 ns (slow), 0.063 ns (fast); top port flops against partition port registers 0.628 ns (slow), 0.242 ns (fast): the ECO rounds clock `u_descrambler.chip_real[69]` to `[71]` up to 0.33 ns later to meet their setup, and without those three the span is 0.377 ns, since the tree builder hangs two partitions on one buffer over a long wire (`runs/partition_clock_context.rst`) | top open (`clock_ports_top_slow`), partition met |
+| flat timing (own check, with sign-off's capacitance scale) | no violation | setup 0.000 ns (latch time borrowing) and hold +0.069 ns (slow), +0.025 ns (fast) in every mode; paths between the levels +0.104 ns setup (`u_carrier2/u_ports.chp_data[16]` to `u_descrambler.chip_real[51]`) and +0.217 ns hold | met |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--record` (clean checkout of commit ece30ea); DRC and LVS clean | signed off |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed (clean checkout of commit 8a37356): slack, clocks (slew at two clock pins at the typical corner) and record fail; DRC, LVS, gate-level runs, power and IR pass | open |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed with `--record` (clean checkout of commit 0738c79); DRC and LVS clean | signed off |
 | MBIST | March C- on 18 macros within 20,000 cycles on routed netlists | clean run reads done 10,445 cycles from the Update-DR that sets the run bit to the Capture-DR of the first status scan to show it, on the hand-off netlists of both levels, and the faulty-macro run names macro 11 (`scripts/own_mbist.py`) | met |
-| scan shift on the routed netlists | every chain shifts | every chain of both levels returns its pattern after exactly its length, with every element in the place that the hand-off scan table gives it (`scripts/own_shift.py`); with routed delays from SDF at both corners (`scripts/own_sdf_shift.py`) the run on this pair had not finished when this commit landed | met without SDF, SDF run open |
-| mutants | 26 of 30 and 14 of 20 | partition 93.3% (28 of 30, survivors 13 and 17), control survivors 96 and 103; top: survivors 8, 19 and 23 (2 of 2 items) | met |
+| scan shift on the routed netlists | every chain shifts | every chain of both levels returns its pattern after exactly its length, with every element in the place that the hand-off scan table gives it (`scripts/own_shift.py`); and with routed delays from SDF at both corners (`scripts/own_sdf_shift.py`) | met |
+| mutants | 26 of 30 and 14 of 20 | partition 93.3% (28 of 30, survivors 13 and 17), control survivors 96 and 103; top 90% (27 of 30, survivors 8, 19 and 23; 3 set aside), control 20 of 20 | met |
 | coverage (RTL lines, branches) | 90%, 90% | partition 99.2%, 96.7% by the design's own bench | met |
 | three-lane partition (R-07) | 43 cycles, one pass, bit-exact | 43, 1, bit-exact (`tests/lanes3`) | met |
 
@@ -53,20 +54,17 @@ Closed:
 - the RTL of both levels, frozen at commit 8beb109, with the IS-856 MAC cover, one `MAC_COUNT` per half-slot and the NLMS loop assertions at a stop;
 - the self-checking testbench and the partition's own bench, passing; mutants and coverage at both levels, in CI;
 - the floorplans of both levels, held by `scripts/check_floorplan.py`;
-- the partition's sign-off (SIGNOFF PASS, `--record`);
+- the sign-off of both levels on that RTL (SIGNOFF PASS, `--record`: partition from a clean checkout of commit ece30ea, top from a clean checkout of commit 0738c79);
 - the hand-off: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of every mode, and the scan definitions (DEF `SCANCHAINS` and a table) and pin orders of both levels; the tables and pin orders are committed in `handoff/`, and the sign-off runs hold them to the built ones (`[[rebuilt]]`), while the DEF stays in the build, because the repository keeps no layout files;
-- the own checks on the pair laid out from this RTL (`make own-checks` with the final databases and hand-off netlists, at commit 8a37356): reset X-check, scan shift, hold cells, chain count, ends and balance at both levels, MBIST, the summed IR drop and the partition's clock skew pass.
+- the own checks on that pair (`make own-checks` targets with the final databases and hand-off netlists, at commits 75fa81a and after): reset X-check, scan shift, scan shift with routed SDF delays at both corners, hold cells, chain count, ends, first stages and balance at both levels, MBIST, flat timing in every mode at both corners, the summed IR drop and the partition's clock skew pass.
 
 Open (each miss stands in `signoff/pending` with its figure and cause):
 
-- the top's sign-off on the RTL of commit 8beb109: its ECO rounds did not converge (-0.503, -1.122, -1.147, -0.869, then -0.805 ns), each round leaving a new worst path, and sign-off reads setup -0.805 ns on `u_descrambler.gen_carrier[3].state_q[14]` to `chip_real[60]` (row `lyrebird_ceq:slack:...`); the own flat timing, which links the partitions' netlists, reads that endpoint at -0.011 ns (row `flat_timing`), so most of the miss may lie in the partition view's arcs, which was not yet shown. The clock slew at two retimer clock pins at the typical corner (296.62 ps, row `lyrebird_ceq:clocks:...`) is not yet taken to its cause, and the top is not recorded (row `lyrebird_ceq:record`);
 - the scan hops of both levels: partition 242 um (`scan_hops_partition`), top 658 um (`scan_hops_top`), through hold cells on the scan paths; no attempt made at hold cells;
-- the own clock check's top part, 0.363 ns at the slow corner (`clock_ports_top_slow`), after three attempts;
-- the top's figures in the integration notes and the physical design document (clock insertion of the hand-off views, area, power) are those of the top of commit 9e97357's flow;
-- the scan shift with routed SDF delays on this pair: its Icarus runs had not finished when this commit landed, so it has no result;
+- the own clock check's top part, 0.628 ns at the slow corner (`clock_ports_top_slow`): the ECO rounds' useful-skew rule leaves out the top's own port registers but not the flops on the partitions' ports, and it clocked three `chip_real` flops up to 0.33 ns late to meet their setup; without them the span is 0.377 ns, after three attempts at the tree;
 - `make signoff` in one go from an empty build folder was not run (this pass ran it in several starts of `make`).
 
-Weaknesses found and not yet mended: the partition's ECO rounds time the nets that repair changes with wire load models (`EST-0027`), as on its layout signed off before, because their database-made clock buffers and the placement estimates do not go together (C-24); its setup repair runs without pin swaps, while the top's keeps them and routes swapped nets again between rounds only (C-25). The repair round that both levels share still moves the neighbours of every new cell during legalization (C-05). The ECO rounds' port budgets take their reference register when the constraints are read, before the rounds change the clock, and the delay cells in front of the `scan_out` port buffers mend the one case that sign-off showed, not the cause. The own MBIST simulation gives every flop a 0.1 ns clock-to-output delay, so it cannot see a hold fault from clock skew, which is left to sign-off's timing. The SDF shift runs in Icarus without timing checks and leaves out the SRAMs' arcs. Sign-off's DRC did not check density. The partition's view of its clock insertion is about 0.3 ns short of the top's context behind the tree builder's shared buffer (C-13). `MAC_INDEX[c][j]` is read as slot j of chip 400 is despread, so a write of one entry in those 16 cycles applies to the half-slot or the next by its slot (interface, section "Timing of register writes"). No ECO script or patch outside the flow's chain is kept.
+Weaknesses found and not yet mended: the ECO rounds' useful-skew rule should leave out the flops on the partitions' ports as it does the top's port registers, and the descrambler's `chip_real` paths (45 cells from the PN state) then need another mend. The partition's ECO rounds time the nets that repair changes with wire load models (`EST-0027`), as on its layout signed off before, because their database-made clock buffers and the placement estimates do not go together (C-24); its setup repair runs without pin swaps, while the top's keeps them and routes swapped nets again between rounds only (C-25), and it keeps the rebuffer move that made the top's chains (C-26), though no chain showed on its layout. Rerouting a net after a resize still comes back far slower at times (the first retimer SRAM's address pins read -4.8 ns in round 2 of the top's rounds, mended by the SRAM input buffers of that round). The repair round that both levels share still moves the neighbours of every new cell during legalization (C-05). The ECO rounds' port budgets take their reference register when the constraints are read, before the rounds change the clock, and the delay cells in front of the `scan_out` port buffers mend the one case that sign-off showed, not the cause. The own MBIST simulation gives every flop a 0.1 ns clock-to-output delay, so it cannot see a hold fault from clock skew, which is left to sign-off's timing. The SDF shift runs in Icarus without timing checks and leaves out the SRAMs' arcs. Sign-off's DRC did not check density. The partition's view of its clock insertion is about 0.3 ns short of the top's context behind the tree builder's shared buffer (C-13). `MAC_INDEX[c][j]` is read as slot j of chip 400 is despread, so a write of one entry in those 16 cycles applies to the half-slot or the next by its slot (interface, section "Timing of register writes"). A stage's script must not be edited while the stage runs, since the tool reads it as it goes (one run of the top's rounds was lost so). No ECO script or patch outside the flow's chain is kept.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes the hand-off views and runs both sign-off runs and the own checks; the own checks' listed misses do not fail it while their rows stand. This pass ran the flow from an empty build folder in several starts of `make`, each after a committed change to a stage that had stopped; the whole target in one go was not run. Stage hashes depend on the checkout's path, because the synthesized netlists name it. `signoff run` is the project's sign-off, and no check of it is repeated by the project's own scripts.
 
