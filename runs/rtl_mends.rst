@@ -133,3 +133,17 @@ It stopped before it wrote its database, because the script was edited while the
     ECO rounds: 0 markers
 
 Round 2 gave 69 flops one to three clock buffers (0.13 to 0.33 ns later), most of them the retimer's head and release words behind the stop flags and the four ``chip_real`` endpoints. Round 2's route (871 nets) took about 50 minutes, most of it in the router's one-thread "guides tiles" iterations.
+
+Top sign-off and own checks on the new rounds
+---------------------------------------------
+
+The stages after the rounds (``make build/handoff/lyrebird_ceq/done``: scan-out hold cells, fill, final, hand-off) took 8 minutes, and the hand-off scan table came out as committed. ``signoff run signoff/lyrebird_ceq.toml --record`` from a clean checkout of commit f6a0ad4 failed only the pending rows of setup and clock slew ("nothing fails under the pending row ...: remove the row") and was stopped; with those rows and the record row taken out, from a clean checkout of commit 0738c79::
+
+    PASS  slack        99 of 99 items passed
+    PASS  clocks       40 of 40 items passed
+    PASS  drc          3 of 3 items passed, 1331 s
+    SIGNOFF PASS lyrebird_ceq: 30 passed; not applicable: lock, frozen, faults, record
+
+Setup 0.000 ns (latch time borrowing), hold +0.034 ns, 228.93 mW, 585,197 um², IR 0.533% (VDD) and 0.511% (VSS), clock-pin slew 85.55 ps at the typical corner (``u_despreader.gen_ring[2].entry[0][23]``), port skew 0.484 ns at the slow corner against 0.5 ns, mutants 27 of 30 and control 20 of 20. The run wrote the top's row of ``runs/signoff.csv``.
+
+Own checks on the pair, with the final databases and hand-off netlists: X-check, scan shift, scan shift with routed SDF at both corners (about 20 minutes), hold cells (partition 0.93%, top 3.10%, 1,097 cells), chain count, ends, first stages and balance, MBIST, the summed IR drop (0.666% VDD, 0.640% VSS at 1.25 times the peak) and the partition's clock skew (0.160 ns slow) pass. Flat timing, read with sign-off's capacitance scale, passes in every mode at both corners (setup 0.000 ns, hold +0.069 ns slow and +0.025 ns fast; paths between the levels +0.104 ns setup and +0.217 ns hold). Read so, the earlier layout's flat timing gives func at the slow corner -0.805 ns, 4.243 ns in all, which is sign-off's figure (review case C-28). The hops read 242 um (partition) and 658 um (top), as before. The top's port clock span reads 0.628 ns at the slow corner: its latest port flops are ``u_descrambler.chip_real[70]``, ``[69]`` and ``[71]`` at 3.640, 3.541 and 3.439 ns, which the rounds' useful-skew rule moved, and its earliest ``u_packet_handler.cfg_valid[3]`` at 3.012 ns; without the three it is 0.377 ns.
