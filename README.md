@@ -64,7 +64,7 @@ Open (each miss stands in `signoff/pending` with its figure and cause):
 - the own clock check's top part, 0.628 ns at the slow corner (`clock_ports_top_slow`): the ECO rounds' useful-skew rule leaves out the top's own port registers but not the flops on the partitions' ports, and it clocked three `chip_real` flops up to 0.33 ns late to meet their setup; without them the span is 0.377 ns, after three attempts at the tree;
 - `make signoff` in one go from an empty build folder was not run (this pass ran it in several starts of `make`).
 
-Weaknesses found and not yet mended: the ECO rounds' useful-skew rule should leave out the flops on the partitions' ports as it does the top's port registers, and the descrambler's `chip_real` paths (45 cells from the PN state) then need another mend. The partition's ECO rounds time the nets that repair changes with wire load models (`EST-0027`), as on its layout signed off before, because their database-made clock buffers and the placement estimates do not go together (C-24); its setup repair runs without pin swaps, while the top's keeps them and routes swapped nets again between rounds only (C-25), and it keeps the rebuffer move that made the top's chains (C-26), though no chain showed on its layout. Rerouting a net after a resize still comes back far slower at times (the first retimer SRAM's address pins read -4.8 ns in round 2 of the top's rounds, mended by the SRAM input buffers of that round). The repair round that both levels share still moves the neighbours of every new cell during legalization (C-05). The ECO rounds' port budgets take their reference register when the constraints are read, before the rounds change the clock, and the delay cells in front of the `scan_out` port buffers mend the one case that sign-off showed, not the cause. The own MBIST simulation gives every flop a 0.1 ns clock-to-output delay, so it cannot see a hold fault from clock skew, which is left to sign-off's timing. The SDF shift runs in Icarus without timing checks and leaves out the SRAMs' arcs. Sign-off's DRC did not check density. The partition's view of its clock insertion is about 0.3 ns short of the top's context behind the tree builder's shared buffer (C-13). `MAC_INDEX[c][j]` is read as slot j of chip 400 is despread, so a write of one entry in those 16 cycles applies to the half-slot or the next by its slot (interface, section "Timing of register writes"). A stage's script must not be edited while the stage runs, since the tool reads it as it goes (one run of the top's rounds was lost so). No ECO script or patch outside the flow's chain is kept.
+Weaknesses found and not yet mended: the ECO rounds' useful-skew rule should leave out the flops on the partitions' ports as it does the top's port registers, and the descrambler's `chip_real` paths (45 cells from the PN state) then need another mend. The partition's ECO rounds time the nets that repair changes with wire load models (`EST-0027`), as on its layout signed off before, because their database-made clock buffers and the placement estimates do not go together (C-24); its setup repair runs without pin swaps, while the top's keeps them and routes swapped nets again between rounds only (C-25), and it keeps the rebuffer move that made the top's chains (C-26), though no chain showed on its layout. Rerouting a net after a resize still comes back far slower at times (the first retimer SRAM's address pins read -4.8 ns in round 2 of the top's rounds, mended by the SRAM input buffers of that round). The repair round that both levels share still moves the neighbours of every new cell during legalization (C-05). The ECO rounds' port budgets take their reference register when the constraints are read, before the rounds change the clock, and the delay cells in front of the `scan_out` port buffers mend the one case that sign-off showed, not the cause. The own MBIST simulation gives every flop a 0.1 ns clock-to-output delay, so it cannot see a hold fault from clock skew, which is left to sign-off's timing. The SDF shift runs in Icarus without timing checks and leaves out the SRAMs' arcs. Sign-off's DRC did not check density. The partition's view of its clock insertion is about 0.3 ns short of the top's context behind the tree builder's shared buffer (C-13). `MAC_INDEX[c][j]` is read as slot j of chip 400 is despread, so a write of one entry in those 16 cycles applies to the half-slot or the next by its slot (interface, section "Timing of register writes"). A stage's script must not be edited while the stage runs, since the tool reads it as it goes (one run of the top's rounds was lost so). The ECO rounds are stages of the flow's chain (`flow/scripts/eco_top.tcl`, `flow/scripts/eco_carrier.tcl`); the top's rounds as they were before commit 4fe0541, which made the layout that sign-off failed, are the file at commit bb40d3b, and no ECO script or metal patch outside the chain exists.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes the hand-off views and runs both sign-off runs and the own checks; the own checks' listed misses do not fail it while their rows stand. This pass ran the flow from an empty build folder in several starts of `make`, each after a committed change to a stage that had stopped; the whole target in one go was not run. Stage hashes depend on the checkout's path, because the synthesized netlists name it. `signoff run` is the project's sign-off, and no check of it is repeated by the project's own scripts.
 
