@@ -130,3 +130,4 @@ rtl_mends,both levels,CI .ci/run on a clean clone of a3bc8b1 (empty HOME; exit 0
 top_eco_again,lyrebird_ceq,ECO rounds of commit 4fe0541 on the top laid out from 8beb109 (-0.503 then -4.824 then 0.000 then -0.029 then 0.000; 0 markers),0.000,,0.032,0,0,
 top_eco_again,lyrebird_ceq,signoff --record (clean checkout of 0738c79; SIGNOFF PASS 30 passed),0.000,,0.034,,0,585197
 top_eco_again,both levels,own sdf_shift on that pair (both corners; PASS),,,,,,
+top_eco_again,both levels,CI .ci/run on a clean clone of 24ec8a3 (empty HOME; exit 0; 13 minutes),,,,,,
