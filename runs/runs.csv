@@ -131,3 +131,9 @@ top_eco_again,lyrebird_ceq,ECO rounds of commit 4fe0541 on the top laid out from
 top_eco_again,lyrebird_ceq,signoff --record (clean checkout of 0738c79; SIGNOFF PASS 30 passed),0.000,,0.034,,0,585197
 top_eco_again,both levels,own sdf_shift on that pair (both corners; PASS),,,,,,
 top_eco_again,both levels,CI .ci/run on a clean clone of 24ec8a3 (empty HOME; exit 0; 13 minutes),,,,,,
+top_eco_again,lyrebird_ceq,trial round 1 on a scratch session of the routed top (repair only; with the rebuffer move -0.14 on estimates and 30 buffers; without it -0.23 and none),-0.230,,,,,
+top_eco_again,lyrebird_ceq,first ECO run without the rebuffer move and with clock-pin buffers (-0.503 then -4.824 then -0.212 then -0.217 then -0.200; lost before writing its database because its script was edited while it ran),-0.200,,0.032,,,
+top_eco_again,lyrebird_ceq,own flat timing with sign-off's capacitance scale on the earlier layout (func slow; -0.805 ns and 4.243 ns in all as sign-off),-0.805,-4.243,,,,
+top_eco_again,lyrebird_ceq,signoff --record (clean checkout of f6a0ad4; stopped after slack and clocks failed only on their stale pending rows),0.000,,,,,
+top_eco_again,both levels,own checks on the signed-off pair (xcheck; shift; hold cells 0.93% and 3.10%; chains; MBIST; flat timing pass; IR sum 0.666%; partition clock 0.160 ns pass; top port clock span 0.628 ns; hops 242 and 658 um),0.000,,0.025,,,
+top_eco_again,both levels,CI .ci/run on a clean clone of e4b79b9 (empty HOME; exit 0; 14 minutes),,,,,,
