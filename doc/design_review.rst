@@ -406,7 +406,7 @@ The causes of C-18 (run record "The top rebuilt by the committed flow") are C-19
 Check against IS-856 and the register timing
 --------------------------------------------
 
-A check of the design against the standards that the specification names and against its own register timing found V-01 to V-05. Laying both levels out again from the mended RTL found C-23 to C-28, and mending the layouts' scan hops and port clock span found C-29 to C-32.
+A check of the design against the standards that the specification names and against its own register timing found V-01 to V-05. Laying both levels out again from the mended RTL found C-23 to C-28, and mending the layouts' scan hops and port clock span found C-29 to C-33.
 
 .. list-table::
    :header-rows: 1
@@ -492,3 +492,8 @@ A check of the design against the standards that the specification names and aga
      - medium
      - In the top's ECO rounds and ``scan_out`` stage, a hop cell or chain element that the stage changed, and that the alignment did not set on a site, is left to legalize. The partition's ECO rounds hold such cells in place still; no overlap occurred on its layout.
      - a trial of the top's rounds on a scratch copy
+   * - C-33
+     - A hop with no cell between its two stepping latches has nothing for the alignment to set on its line. On the top laid out at commit 25e1566, placement's hop repair had left ``scan_lockup_step226`` to ``scan_lockup_fix6`` at 151 um (140 um or less after its own legalization), and no later stage moved chain elements.
+     - low
+     - The top's ``scan_out`` stage moves the stepping latch at an end of any direct hop over 150 um in to a site where the hop is about 140 um, and stops if either of the latch's hops is still over the limit. The placement stage's repair is unchanged.
+     - own chain check on a probe of the stage on the top's hold-round database (144 um)

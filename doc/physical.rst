@@ -446,7 +446,7 @@ Scan placement
 
 The flops are swapped for scan flops at the floorplan stage, before the power grid, and every scan enable joins ``scan_en``. Every scan port gets a buffer beside its pin before global placement, so that the chains, which are stitched after global placement, still meet a port buffer at each end. Chains are stitched by placement after global placement, before repair, and a last pass after legalization mends any hop that legalization stretched past 140 um. At the top, each chain's first element is a stepping latch right behind the ``scan_in`` port buffer. Hold repair later puts delay cells between the port and that latch, and legalization spreads them round the port field. On an earlier routed top the first hop ran through them for up to 222 um, and the latch keeps that detour out of the hop that follows.
 
-Every stage that inserts or resizes cells after routing (the repair round of both levels, the partition's ECO rounds, the top's antenna round, ECO rounds and ``scan_out`` hold stage), and the top's rebuffer-chain stage after the tree, keeps the cells of every hop on the line between the hop's two chain elements (``flow/scripts/scan_hops.tcl``). A hop whose path, pin to pin, runs more than 10 um beyond the straight distance between its elements has its buffers and delay cells set in order on free sites along that line, each where its centre adds least to the path (with a quarter of its distance from its evenly spaced point added, to spread them). A cell on the hop that also drives logic off it is copied, with every cell before it, and the copies carry the hop, unless the copy would put the hop's first net over the kit's fanout limit of 8. Legalization then holds every legal hop cell and chain element in place and moves the cells they overlap aside, also where a stage locks its unchanged cells. The stages before routing (clock tree and global route) leave their hold cells where repair puts them, and the first stage after them sets the hops straight, whichever stage made their cells.
+Every stage that inserts or resizes cells after routing (the repair round of both levels, the partition's ECO rounds, the top's antenna round, ECO rounds and ``scan_out`` hold stage), and the top's rebuffer-chain stage after the tree, keeps the cells of every hop on the line between the hop's two chain elements (``flow/scripts/scan_hops.tcl``). A hop whose path, pin to pin, runs more than 10 um beyond the straight distance between its elements has its buffers and delay cells set in order on free sites along that line, each where its centre adds least to the path (with a quarter of its distance from its evenly spaced point added, to spread them). A cell on the hop that also drives logic off it is copied, with every cell before it, and the copies carry the hop, unless the copy would put the hop's first net over the kit's fanout limit of 8. Legalization then holds every legal hop cell and chain element in place and moves the cells they overlap aside, also where a stage locks its unchanged cells. The stages before routing (clock tree and global route) leave their hold cells where repair puts them, and the first stage after them sets the hops straight, whichever stage made their cells. A hop with no cell on it cannot be set straighter, and the placement stage's hop repair (a stepping latch at the middle of any hop over 140 um after legalization) leaves such hops a few microns of room only, which clock tree synthesis and later legalizations can take: on the top laid out at commit 25e1566 the hop from ``scan_lockup_step226`` to ``scan_lockup_fix6`` came out at 151 um. The top's ``scan_out`` stage, its last before filling, therefore moves the stepping latch at either end of any direct hop over 150 um toward the element across the hop, until the hop is 140 um long, to the free site that adds least to the latch's two hops together, holds it there during legalization, and stops if either hop is still over 150 um (a probe of the stage on that top's hold-round database moved the latch by 7.7 um and the own chain check read 144 um).
 
 Hops are planned at 125 um at most. Where no flop lies within that reach, the chain gets stepping latches (``sg13g2_dllrq_1`` on ``clk``, named ``scan_lockup_*`` like the lockup latches), evenly spaced along the hop. A latch is open while its clock is low, so a bit passes any number of them in the same low phase and they add no shift cycle. Up to four latches within 20 um share one tie cell for their resets. A straight hop that would cross a macro (grown by 5 um) is replaced by one that turns a corner beside it, so that no latch is planned where legalization would push it far off.
 
@@ -545,7 +545,7 @@ Each stage reads the previous stage's database and writes its own under ``build/
      - at the top only, up to four rounds on extracted wires with the capacitance scaled as sign-off scales it: buffers next to SRAM input pins over their slew limit, clock buffers for early port registers and slow clock pins, useful skew for flops that the port clock span does not hold, earlier clocks for their launch flops, the span's other flops balanced toward their mean, slew and capacitance repair, drivers sized for their load with 15% margin and for edges over 1.5 ns, setup and hold repair, delay cells at latch inputs, scan hops set on their lines, unchanged cells locked during legalization, touched nets routed again, antenna repair
    * - scan_out hold
      - ``top-scan-out``
-     - at the top only: an ``sg13g2_dlygate4sd1_1`` in front of every ``scan_out`` port buffer, scan hops set on their lines, unchanged cells locked, touched nets routed again, antenna repair; the stage stops on any router marker
+     - at the top only: an ``sg13g2_dlygate4sd1_1`` in front of every ``scan_out`` port buffer, scan hops set on their lines, stepping latches moved in on direct hops over 150 um, unchanged cells locked, touched nets routed again, antenna repair; the stage stops on any router marker
    * - fill and GDS
      - ``carrier-fill``, ``carrier-final``, ``top-fill``, ``top-final``
      - fill cells (``sg13g2_fill_1`` to ``_8``, no decap), the final database, SPEF and the GDS merged with the kit's layouts and, at the top, the partition's GDS with its own vias renamed

@@ -66,6 +66,89 @@ global_connect
 
 # Cells on scan hops back on their lines
 align_scan_hops $block scan_out
+
+# Direct hops over the limit
+# A hop with no cell on it that runs over the requirements' 150 um cannot be
+# set straighter: its stepping latch moves toward the element before it (or
+# after it, for a latch that starts the hop) until the hop is 140 um long, to
+# the free site that adds least to its two hops together. The placement
+# stage gives each hop over 140 um a stepping latch at its middle, but
+# clock tree synthesis and the legalizations after it move cells by a few
+# microns: on the top laid out at commit 25e1566 the hop from
+# scan_lockup_step226 to scan_lockup_fix6 came out at 151 um. The stage
+# stops if a moved latch leaves either of its hops over the limit.
+set scan_hop_limit 150.0
+set scan_hop_aim 140.0
+proc shorten_direct_hops {block} {
+    set into {}
+    set from {}
+    set paths {}
+    foreach sink [hop_sinks $block] {
+        set path [hop_path $sink]
+        if {$path eq ""} continue
+        lappend paths $sink $path
+        if {[string match *ITerm* $sink]} {
+            dict set into [[$sink getInst] getName] [list $sink $path]
+        }
+        set source [lindex $path 2]
+        if {$source ne ""} {
+            dict set from [$source getName] [list $sink $path]
+        }
+    }
+    set moved 0
+    foreach {sink path} $paths {
+        lassign $path source cells source_inst
+        if {[llength $cells] > 0 || [hop_length $source $cells $sink] <= $::scan_hop_limit} continue
+        set latch ""
+        if {[string match *ITerm* $sink] && [string match sg13g2_dllrq* [[[$sink getInst] getMaster] getName]]
+            && [dict exists $from [[$sink getInst] getName]]} {
+            set latch [$sink getInst]
+            set far $source
+            lassign [dict get $from [$latch getName]] other_sink other_path
+            set other [expr {[llength [lindex $other_path 1]] > 0
+                ? [hop_point [[lindex $other_path 1 0] findITerm A]] : [hop_point $other_sink]}]
+        } elseif {$source_inst ne "" && [string match sg13g2_dllrq* [[$source_inst getMaster] getName]]
+            && [dict exists $into [$source_inst getName]]} {
+            set latch $source_inst
+            set far [hop_point $sink]
+            lassign [dict get $into [$latch getName]] other_sink other_path
+            set other [expr {[llength [lindex $other_path 1]] > 0
+                ? [hop_point [[lindex $other_path 1 end] findITerm X]] : [lindex $other_path 0]}]
+        }
+        if {$latch eq ""} {
+            error "scan hop into [expr {[string match *ITerm* $sink] ? [[$sink getInst] getName] : [$sink getName]}] runs over $::scan_hop_limit um with no cell and no stepping latch at either end"
+        }
+        set length [hop_length $source $cells $sink]
+        set here [hop_point $latch]
+        set span [hop_distance $here $far]
+        set fraction [expr {$span > 0 ? min(1.0, ($length - $::scan_hop_aim) / $span) : 0.0}]
+        set point [list [expr {[lindex $here 0] + ([lindex $far 0] - [lindex $here 0]) * $fraction}] \
+            [expr {[lindex $here 1] + ([lindex $far 1] - [lindex $here 1]) * $fraction}]]
+        set before [hop_point $latch]
+        if {[hop_put $block $latch $far $other $point] eq ""} {
+            error "no free site for [$latch getName]"
+        }
+        lappend ::hop_aligned $latch
+        incr moved
+        # Both hops of the latch as it now stands
+        foreach hop [list [dict get $into [$latch getName]] [dict get $from [$latch getName]]] {
+            lassign $hop hop_sink hop_path
+            lassign $hop_path hop_source hop_cells hop_source_inst
+            if {$hop_source_inst eq $latch} {
+                set hop_source [hop_point [$latch findITerm Q]]
+            }
+            set now [hop_length $hop_source $hop_cells $hop_sink]
+            puts [format "scan hops: %s moved from (%.2f, %.2f) to (%.2f, %.2f), hop into %s now %.1f um" \
+                [$latch getName] {*}$before {*}[hop_point $latch] \
+                [expr {[string match *ITerm* $hop_sink] ? [[$hop_sink getInst] getName] : [$hop_sink getName]}] $now]
+            if {$now > $::scan_hop_limit} {
+                error "[$latch getName] still leaves a hop of [format %.1f $now] um"
+            }
+        }
+    }
+    puts "scan hops: $moved stepping latches moved to shorten direct hops over $::scan_hop_limit um"
+}
+shorten_direct_hops $block
 set beside [hop_neighbours $block]
 
 # Legalization with every unchanged cell locked but those beside a hop cell
