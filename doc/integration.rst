@@ -130,7 +130,7 @@ Clocks
      - 25 MHz, asynchronous to ``clk``
      - the chip's JTAG port
 
-The Liberty model gives the insertion delay from the ``clk`` pin to the block's registers, and the chip's tree should balance the block against the front end and the decoder with it. Sign-off of the routed levels gives these mean arrivals at the registers, both levels laid out from commit 8beb109's RTL: the partition's from its sign-off run of commit 86b35fa (the same figures as its layout before), the top's from its sign-off run of commit 0738c79, of the top laid out against the partition before it (the top is not yet laid out again against the current partition):
+The Liberty model gives the insertion delay from the ``clk`` pin to the block's registers, and the chip's tree should balance the block against the front end and the decoder with it. Sign-off of the routed levels gives these mean arrivals at the registers, both levels laid out from commit 8beb109's RTL: the partition's from its sign-off run of commit 86b35fa, the top's from its sign-off run of commit 71a7994, of the top laid out against that partition (the mean over the top's 5,788 ``clk`` and 88 ``tck`` clock pins, the reference of sign-off's port skew items):
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +140,13 @@ The Liberty model gives the insertion delay from the ``clk`` pin to the block's 
      - typical
      - fast
    * - ``lyrebird_ceq``, ``clk``
-     - 3.657 ns
-     - 2.324 ns
-     - 1.597 ns
+     - 3.353 ns
+     - 2.133 ns
+     - 1.465 ns
    * - ``lyrebird_ceq``, ``tck``
-     - 0.912 ns
-     - 0.574 ns
-     - 0.385 ns
+     - 1.004 ns
+     - 0.632 ns
+     - 0.426 ns
    * - ``ceq_carrier``, ``clk``
      - 2.062 ns
      - 1.300 ns
@@ -256,7 +256,7 @@ What the chip must add
 What sign-off did not check
 ---------------------------
 
-Both levels end SIGNOFF PASS (run record "Both levels laid out again from the mended RTL", section "Top ECO rounds again"). The following lay outside it:
+Both levels end SIGNOFF PASS (run record "Scan hops on their lines and the top's port clock span", sections "The partition laid out again" and "The top signed off"). The following lay outside it:
 
 - the insides of the SRAM macros, which DRC and LVS take as the kit's black boxes, and at the top the partitions, which passed their own run;
 - density, as above;
@@ -264,4 +264,4 @@ Both levels end SIGNOFF PASS (run record "Both levels laid out again from the me
 - flat timing of the top with its partitions, which the project checks itself (setup and hold met in every mode at both corners, no setup path left through the partitions' ``scan_in`` pins outside shift). Sign-off times the top with the partitions' views, whose clock insertion is measured behind a strong buffer at the partition's clock port; behind the top's tree, which drives two partitions from one buffer over a long wire, the partitions' port registers clock about 0.3 ns later than the views say at the slow corner (run record "The partitions' clock in the top's context"), and the flat check, which links the partitions' netlists, is the one that sees that;
 - timing checks in simulation: the project's scan shift with routed delays from SDF (both levels, slow and fast corners) runs in Icarus, which has no timing checks, so it shows that every chain shifts with those delays but not its setup or hold margin, and MBIST was simulated without SDF.
 
-Three of the project's own checks still fail on the routed pair: scan hops over 150 um on every chain of the top (up to 658 um) and on five of the partition's (up to 242 um, through hold cells), and the skew between the top's port flops and the partitions' port registers at the slow corner (0.628 ns against the plan's 0.30 ns, of which the ECO rounds' clock buffers on three ``chip_real`` flops of the descrambler take 0.25 ns). Sign-off's shift mode meets timing at the 40 ns shift period with those hops, and the project's flat timing, read with sign-off's capacitance scale, meets setup and hold with that skew in every mode at both corners.
+Every one of the project's own checks passes on the routed pair (run record of the scan-hop and clock-span mends): the longest scan hop is 144 um at the top and 136 um in the partition, and the top's port flops and the partitions' port registers clock within 0.210 ns of each other at the slow corner and 0.117 ns at the fast one, inside the plan's 0.30 ns.

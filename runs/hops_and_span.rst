@@ -58,4 +58,29 @@ The partition's views changed with its new layout, so the top's stages ran again
 - own chain check on the detailed-route database: ``FAIL scan_hops_top: longest hop 151 um`` (``scan_lockup_step226`` to ``scan_lockup_fix6``, two stepping latches with no cell between, the same on the placed database), every other hop at most 150 um; ``PASS scan_hops_partition: longest hop 136 um``; count, ends, first stages and balance pass (chains of 1,211 to 1,216 flops);
 - hold round: no latch delay cells; 100 hops more than 10 um off their line (the longest 113 um) set straight, 147 cells; 1,709 nets routed again. That route ran for more than 80 minutes, mostly in one-thread iterations, and reached 0 markers; 28 nets then stood over the antenna ratio, and the route after their repair ended at 0 markers (``hold repair route: 0 markers``, stage done at 05:52). Extracted before its repair the round had read -0.44 ns setup and -0.06 ns hold. The own chain check on its database reads 151 um as before.
 
-The antenna round was running when this record was written; the ECO rounds, the stages after them, sign-off and the own checks have not run on the new pair.
+The stages after the hold round ran in a later start of ``make`` (``make build/lyrebird_ceq/final/final.odb build/lyrebird_ceq/final/final.gds build/handoff/lyrebird_ceq/done``), the ``scan_out`` stage by the flow of commit 6bbbe6d:
+
+- antenna round: 06:15 to 06:33; 99 hops off their line set straight (146 cells), 262 nets routed again, 0 markers;
+- ECO rounds: 06:39 to 08:20, three rounds. Round 1 read -1.340 ns setup and -0.047 ns hold extracted, with the span's 657 top flops from 3.010 to 3.208 ns (mean 3.085 ns) in the rounds' own reading, none early or late by more than 0.15 ns, so no clock moved for the span. Round 2 read -8.671 ns from ``u_despreader.write_carrier[0]`` to the address pins of the first retimer SRAM (four SRAM pins over their slew limit after round 1's route); its SRAM input buffers and slew repair brought the resizer's start to -0.874 ns (``A_WEN`` of the same macro), and its setup repair to 0.000 ns. Round 3: setup 0.000 ns, hold +0.027 ns, no SRAM pin over its limit, no clock moved; 0 markers. No held flop's worst path gave up a buffer and no launch flop took an earlier clock in any round;
+- ``scan_out`` stage: 16 delay cells; 97 hops off their line (the longest 193 um, left by the last ECO round) set straight, 160 cells, 1 copy; ``scan_lockup_fix6`` moved 7.68 um west, its hops 143.6 and 73.8 um (C-33); 146 nets routed again, 0 markers;
+- fill, final extraction, GDS and the hand-off views: 08:25 to 08:31. The hand-off scan table of the top changed, as its chains were stitched again at placement (committed at 71a7994); the partition's table and both pin orders came out unchanged.
+
+The top signed off
+------------------
+
+``signoff run signoff/lyrebird_ceq.toml --record -j 10`` from a clean checkout of commit 71a7994 (28 minutes; DRC 1,628 s)::
+
+    SIGNOFF PASS lyrebird_ceq: 30 passed; not applicable: lock, frozen, faults, record
+    power_mw=228.19 setup_slack_ns=0 hold_slack_ns=0.021994 cell_area_um2=5.7422e+05
+
+Its report also gives IR drop 0.554% (VDD) and 0.532% (VSS) from the taps, clock-pin slew 79.47 ps at the typical corner, port skew 0.465 ns at the slow corner against 0.5, LVS clean (111,565 instances, 28,031 nets), mutants 27 of 30 (survivors 8, 19 and 23; 7, 22 and 28 set aside) and control 20 of 20. ``runs/signoff.csv`` holds that run.
+
+Own checks on the new pair (final databases, hand-off netlists and scan tables; ``make -k own-xcheck own-shift own-holdbuf own-chains own-mbist own-flat-timing own-clock`` and ``make own-ir own-sdf-shift``, commit 71a7994):
+
+- chains: ``PASS scan_hops_top: longest hop 144 um`` (``scan_lockup_step226`` to ``scan_lockup_fix6``), ``PASS scan_hops_partition: longest hop 136 um``; count, ends, first stages and balance pass (1,211 to 1,216 flops); row ``scan_hops_top`` taken out;
+- clock: ``PASS clock_ports_top_slow``: the 657 top port flops and 426 partition port registers within 0.210 ns at the slow corner (0.117 ns fast), against the plan's 0.30 ns; row ``clock_ports_top_slow`` taken out. Partition flops 0.158 ns (slow) and 0.063 ns (fast), port registers within 0.082 ns of their mean;
+- flat timing in every mode at both corners: setup 0.000 ns (latch time borrowing), hold +0.050 ns (slow) and +0.029 ns (fast); paths between the levels +1.148 ns setup (``u_carrier3/u_ports.chp_data[16]`` to ``u_descrambler.chip_real[70]``) and +0.231 ns hold;
+- hold cells: partition 0.93% (306 cells), top 2.91% (1,008 cells);
+- summed IR drop at 1.25 times the peak: 0.693% (VDD), 0.666% (VSS) against 2%;
+- reset X-check, scan shift on the hand-off netlists and MBIST pass;
+

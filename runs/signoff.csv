@@ -22,16 +22,16 @@ lyrebird_ceq,bench_nlms_passes,2
 lyrebird_ceq,bench_output_cycles,32
 lyrebird_ceq,bench_peak_end_ns,308883
 lyrebird_ceq,bench_peak_start_ns,172049
-lyrebird_ceq,cell_area_um2,585197
+lyrebird_ceq,cell_area_um2,574218
 lyrebird_ceq,core_area_um2,9.11636e+06
 lyrebird_ceq,die_area_um2,9.49827e+06
-lyrebird_ceq,excepted_endpoints,32274
+lyrebird_ceq,excepted_endpoints,32226
 lyrebird_ceq,exceptions,18
-lyrebird_ceq,hold_slack_ns,0.033825
+lyrebird_ceq,hold_slack_ns,0.021994
 lyrebird_ceq,max_delays_ns,28
 lyrebird_ceq,period_ns,8.4771
-lyrebird_ceq,power_mw,228.935
+lyrebird_ceq,power_mw,228.188
 lyrebird_ceq,setup_slack_ns,0
 lyrebird_ceq,synth_cells,18975
-lyrebird_ceq,timed_endpoints,47041
-lyrebird_ceq,wire_length_um,1.82413e+06
+lyrebird_ceq,timed_endpoints,47109
+lyrebird_ceq,wire_length_um,1.76617e+06
