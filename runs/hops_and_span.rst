@@ -82,5 +82,8 @@ Own checks on the new pair (final databases, hand-off netlists and scan tables; 
 - flat timing in every mode at both corners: setup 0.000 ns (latch time borrowing), hold +0.050 ns (slow) and +0.029 ns (fast); paths between the levels +1.148 ns setup (``u_carrier3/u_ports.chp_data[16]`` to ``u_descrambler.chip_real[70]``) and +0.231 ns hold;
 - hold cells: partition 0.93% (306 cells), top 2.91% (1,008 cells);
 - summed IR drop at 1.25 times the peak: 0.693% (VDD), 0.666% (VSS) against 2%;
-- reset X-check, scan shift on the hand-off netlists and MBIST pass;
+- reset X-check and scan shift on the hand-off netlists pass; MBIST is done 10,445 cycles after the run bit is set, and the faulty-macro run names macro 11;
+- scan shift with routed delays from SDF at both corners (Icarus, no timing checks, SRAM arcs left out): every chain of both levels returns its pattern after exactly its length (219 to 220 and 1,211 to 1,216 bits), about 25 minutes.
+
+``signoff lock`` in the working checkout, where the locked limits are at hand (the clean checkouts of the sign-off runs have none, so their ``lock`` check reads not applicable): ``LOCK PASS``, 0 of 2 locked files missing or changed.
 

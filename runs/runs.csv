@@ -146,3 +146,9 @@ hops_and_span,ceq_carrier,scan-hop alignment trials on a scratch copy of the ECO
 hops_and_span,lyrebird_ceq,buffer removal trial in a scratch session on the earlier top's antenna-round database (chip_real[69] -0.319 to +0.390 ns on placement estimates; resizer unbuffer removed none),,,,,,
 hops_and_span,lyrebird_ceq,first ECO trial of the new rules on a scratch copy of the earlier top (round 2 -10.094 ns and 94 slow clock pins; mended before commit 0d52cb3),-10.094,,-1.512,,,
 hops_and_span,lyrebird_ceq,hold round of the top laid out again (1709 nets routed again; 0 markers; own chain check 151 um),,,,,0,
+hops_and_span,lyrebird_ceq,scan_out stage probe on the new top's hold-round database (scan_lockup_fix6 moved 7.7 um; own chain check 144 um; 0 markers),,,,,0,
+hops_and_span,lyrebird_ceq,antenna round of the top laid out again (262 nets routed again; 0 markers),,,,,0,
+hops_and_span,lyrebird_ceq,ECO rounds of the top laid out again (-1.340 then -8.671 then 0.000; span flops 3.006 to 3.215 ns in the rounds' reading),0.000,,0.027,,0,
+hops_and_span,lyrebird_ceq,scan_out stage of commit 6bbbe6d (fix6 moved in; 146 nets routed again; 0 markers),,,,,0,
+hops_and_span,lyrebird_ceq,signoff --record (clean checkout of 71a7994; SIGNOFF PASS 30 passed; 228.19 mW),0.000,,0.022,,0,574218
+hops_and_span,both levels,own checks on the new pair at 71a7994 (all pass; hops 144 and 136 um; port clock span 0.210 ns slow; flat timing setup 0.000 hold +0.050 slow +0.029 fast),0.000,,0.029,,,

@@ -36,7 +36,7 @@ The partition's figures come from its layout and its sign-off run of commit 86b3
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--record` (clean checkout of commit 86b35fa); DRC and LVS clean | signed off |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed with `--record` (clean checkout of commit 71a7994); DRC and LVS clean | signed off |
 | MBIST | March C- on 18 macros within 20,000 cycles on routed netlists | on the hand-off netlists: done 10,445 cycles from the Update-DR that sets the run bit to the Capture-DR of the first status scan to show it, and the faulty-macro run names macro 11 (`scripts/own_mbist.py`) | met |
-| scan shift on the routed netlists | every chain shifts | on the earlier pair: every chain of both levels returns its pattern after exactly its length, with every element in the place that the hand-off scan table gives it (`scripts/own_shift.py`), also with routed delays from SDF at both corners (`scripts/own_sdf_shift.py`); not run on the new pair | not run on the new pair |
+| scan shift on the routed netlists | every chain shifts | every chain of both levels returns its pattern after exactly its length, with every element in the place that the hand-off scan table gives it (`scripts/own_shift.py`), also with routed delays from SDF at both corners, in Icarus without timing checks (`scripts/own_sdf_shift.py`) | met |
 | mutants | 26 of 30 and 14 of 20 | partition 93.3% (28 of 30, survivors 13 and 17), control survivors 96 and 103; top 90% (27 of 30, survivors 8, 19 and 23; 3 set aside), control 20 of 20 | met |
 | coverage (RTL lines, branches) | 90%, 90% | partition 99.2%, 96.7% by the design's own bench | met |
 | three-lane partition (R-07) | 43 cycles, one pass, bit-exact | 43, 1, bit-exact (`tests/lanes3`) | met |
