@@ -421,7 +421,7 @@ Both levels get a buffered tree from their clock pin, built at the clock-tree st
      - about 3.3 ns to the top's flops, of which 2.2 ns is the partitions' own latency
      - 0.30 ns between the top's port flops and the partitions' port registers
 
-Each SRAM's ``A_CLK`` and ``A_BIST_CLK`` hang on an early branch, 0.5 ns ahead of the flops' mean arrival at the slow corner, which gives the 512x64 read path its margin and removes most of the SRAM input hold repair (plan, section "Hold budget"). The top's tree counts each partition clock pin as a sink with the insertion delay that the partition's timing view gives. The view's minimum and maximum clock tree paths on that pin span the clock arrivals of the partition's port registers only, not of every register, so that the top balances its port flops against the registers they exchange data with. They are measured with an ``sg13g2_buf_16`` on the clock port, less that cell's own delay, since the partition's first clock buffer lies about 1,100 um inside and its delay follows the edge at the pin (the view names the cell; from an ideal edge the slow view read 0.03 ns less). The tree builder still hangs two partitions on one buffer over a long wire, and on the signed-off top the partitions' port registers clock at the slow corner 0.13 to 0.22 ns after the top's flops on their ports (run record "The partitions' clock in the top's context", which also gives a branch of its own for each partition that was built, routed and taken back out). The port budgets above hold at any common latency, because they are counted from the mean clock arrival.
+Each SRAM's ``A_CLK`` and ``A_BIST_CLK`` hang on an early branch, 0.5 ns ahead of the flops' mean arrival at the slow corner, which gives the 512x64 read path its margin and removes most of the SRAM input hold repair (plan, section "Hold budget"). The top's tree counts each partition clock pin as a sink with the insertion delay that the partition's timing view gives. The view's minimum and maximum clock tree paths on that pin span the clock arrivals of the partition's port registers only, not of every register, so that the top balances its port flops against the registers they exchange data with. They are measured with an ``sg13g2_buf_16`` on the clock port, less that cell's own delay, since the partition's first clock buffer lies about 1,100 um inside and its delay follows the edge at the pin (the view names the cell; from an ideal edge the slow view read 0.03 ns less). The tree builder still hangs two partitions on one buffer over a long wire, and on the top of commit 4202694's flow the partitions' port registers clocked at the slow corner 0.13 to 0.22 ns after the top's flops on their ports (run record "The partitions' clock in the top's context", which also gives a branch of its own for each partition that was built, routed and taken back out). The port budgets above hold at any common latency, because they are counted from the mean clock arrival.
 
 As built in the partition (run record "Clock tree of the partition"), the tree has 685 buffers, 11 to 12 deep on the free-running part, and a mean insertion of 2.15 ns at the slow corner. The SRAM clock pins are taken off ``clk`` before the tree is built, so that the builder balances only flops, latches and clock gates. Each SRAM then gets a ``sg13g2_buf_8`` fed from the ungated tree net whose measured arrival puts its pins 0.5 ns ahead of the flops' mean, and they land 0.48 to 0.54 ns ahead. Hold buffers take 0.6% of the cell area.
 
