@@ -92,6 +92,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-tests, the testbench, coverage and the mutants at both levels, the three-lane test, the partition's flow through global placement with its floorplan check, the top's synthesis and the early sign-off run of both levels. It took 15 minutes in a clean clone of commit 71066af with an empty HOME (exit 0); the commits after it change only the README, the integration notes, the run record, the run table and the wording of one pending row.
+It runs the model's self-tests, the testbench, coverage and the mutants at both levels, the three-lane test, the partition's flow through global placement with its floorplan check, the top's synthesis and the early sign-off run of both levels. It took 15 minutes in a clean clone of commit 0d762fe with an empty HOME (exit 0); the commits after it change only the README, the run record, the run table and one sentence of the physical design document.
 
 Other targets: `make signoff` builds both levels to GDS and their hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of every mode, in `build/handoff/`), runs the full sign-off of each and the own checks (`make own-checks`); `make vectors` rewrites `tests/cases/`, `make bench` runs the testbench alone, `make flow-place` takes both levels through placement and the top's global route, `make check-floorplan` checks both placed levels, `make flow-pictures` draws the placed pictures and `make carrier-picture top-picture` the routed ones. Build output goes to `build/`.
