@@ -5,7 +5,7 @@ Lyrebird-CEQ is the four-carrier chip equalizer of an EV-DO Rev B forward link, 
 The RTL is frozen at commit 8beb109 (doc/plan.rst, section "RTL freeze"). The figures below name their layouts and runs; the run records are `runs/rtl_mends.rst` (both levels laid out from that RTL) and `runs/hops_and_span.rst` (the scan-hop and clock-span mends). Release 1.0 (doc/release.rst) predates commit 8beb109, and no release has been made since.
 
 - Partition `ceq_carrier`: laid out again from its hold round by the flow of commit 86b35fa, whose stages after routing set the cells of every scan hop on the line between the hop's two chain elements (review case C-29). `SIGNOFF PASS ceq_carrier: 29 passed` with `--record` from a clean checkout of commit 86b35fa (setup 0.000 ns by latch time borrowing, hold +0.032 ns, 50.23 mW, 609,470 um², DRC and LVS clean); its row in `runs/signoff.csv` is that run. Longest scan hop 136 um (own chain check).
-- Top `lyrebird_ceq`: laid out again against that partition, from its floorplan, by the flow of commit 6bbbe6d (the stages through the antenna round as of commit 25e1566, which they share). `SIGNOFF PASS lyrebird_ceq: 30 passed` with `--record` from a clean checkout of commit 71a7994 (setup 0.000 ns by latch time borrowing, hold +0.022 ns, 228.19 mW, 574,218 um², IR 0.554% / 0.532% from the taps, DRC and LVS clean); its row in `runs/signoff.csv` is that run. Its ECO rounds give no flop that the port clock span holds useful skew (C-30), and its `scan_out` stage moves a stepping latch in on a direct hop over 150 um (C-33).
+- Top `lyrebird_ceq`: laid out again against that partition, from its floorplan, by the flow of commit 6bbbe6d (its stages before the `scan_out` stage are those of commit 25e1566, from which the layout started). `SIGNOFF PASS lyrebird_ceq: 30 passed` with `--record` from a clean checkout of commit 71a7994 (setup 0.000 ns by latch time borrowing, hold +0.022 ns, 228.19 mW, 574,218 um², IR 0.554% / 0.532% from the taps, DRC and LVS clean); its row in `runs/signoff.csv` is that run. Its ECO rounds give no flop that the port clock span holds useful skew (C-30), and its `scan_out` stage moves a stepping latch in on a direct hop over 150 um (C-33).
 - Every own check passes on the new pair (run at commit 71a7994): longest scan hop 144 um at the top and 136 um in the partition; the top's port flops and the partitions' port registers within 0.210 ns at the slow corner against the plan's 0.30 ns (0.399 ns listed before the RTL mends); flat timing met in every mode at both corners. `signoff/pending` is empty.
 
 ![Routed top level: four partitions round the band and the full-height spine](runs/lyrebird_ceq_routed.png)
