@@ -153,3 +153,4 @@ hops_and_span,lyrebird_ceq,scan_out stage of commit 6bbbe6d (fix6 moved in; 146 
 hops_and_span,lyrebird_ceq,signoff --record (clean checkout of 71a7994; SIGNOFF PASS 30 passed; 228.19 mW),0.000,,0.022,,0,574218
 hops_and_span,both levels,own checks on the new pair at 71a7994 (all pass; hops 144 and 136 um; port clock span 0.210 ns slow; flat timing setup 0.000 hold +0.050 slow +0.029 fast),0.000,,0.029,,,
 hops_and_span,both levels,CI .ci/run on a clean clone of 0d762fe (empty HOME; exit 0; 15 minutes),,,,,,
+hops_and_span,both levels,signoff lock in the working checkout after the top's sign-off (LOCK PASS; 0 of 2 locked files missing or changed),,,,,,
