@@ -198,7 +198,7 @@ Every origin stands on the top's routing grid, 0.48 um across and 0.42 um up, so
      - how it is set
    * - edge margin
      - 30.24 um
-     - ``EDGE_MARGIN`` of 30 um, rounded up to the grid, for the supply ring (two 12 um rings, 2 um apart, 2 um off the core)
+     - ``EDGE_MARGIN`` of 30 um, rounded up to the grid, for the supply ring (two 10.5 um rings, 5 um apart, 2 um off the core and 2 um inside the die edge)
    * - spine
      - 499.68 um, x 1,682.40 to 2,182.08
      - ``SPINE_WIDTH``, chosen for the aspect below
@@ -362,10 +362,10 @@ Top grid
      - 8.0 um straps at 50.4 um per net over the band and spine, in line with the west partitions' straps (``BAND_STRAP_OFFSET`` of 10.96 um), and the ring's east and west sides
      - feeds the top's rows
    * - TopMetal1 stubs
-     - from the end of every partition strap at the die's north or south edge to the ring, on a 4 x 6 TopVia2 array, and from the end of every west partition strap at the band across the band's edge to the band strap in line with it
+     - from the end of every partition strap at the die's north or south edge to the ring, on a 4 x 5 TopVia2 array, and from the end of every west partition strap at the band across the band's edge to the band strap in line with it
      - join the partitions' straps to the ring and to the band
    * - TopMetal2
-     - 10.0 um straps at 50.4 um per net over the whole die, and the ring's north and south sides
+     - 10.0 um straps at 50.4 um per net over the whole die, and the ring's north and south sides (10.5 um, 5 um apart)
      - spreads the taps' current east to west and meets every partition's TopMetal1 pins
    * - taps
      - three a rail on each of the ring's TopMetal2 sides, 100 um long, at a sixth, a half and five sixths of the die width
@@ -375,7 +375,7 @@ The partitions' TopMetal1 straps stop a few microns inside the partition outline
 
 The Metal5 straps of the retimer macros reach out to the far edge of any TopMetal1 strap over a macro. Their grid halo of 10 um, one band strap's width and 2 um more, keeps the rails' via stacks away from them, so that no TopVia1 cut of a rail stands within TV1.b (0.42 um) of a macro strap's cut. The first routed top had six such markers over a retimer macro. pdngen checks no cut of one grid against those of another, so the stage itself stops on any TopVia1 pair under 0.42 um apart. Its log prints ``TopVia1: 22372 cuts, none closer than 0.42 um`` at these settings.
 
-The TopMetal2 straps form a sheet of 0.0145 x 50.4 / 10 = 0.073 ohm per square east to west, and the partitions' TopMetal1 straps one of 0.132 ohm per square north to south. With the stock grid (2.2 um straps every 75.6 um on both top layers) the two sheets would be 0.72 and 0.50 ohm per square, which is why the grid is wider than the platform's. At 1.25 times the peak the die draws about 238 mA a rail, half from the north taps and half from the south, so each tap carries about 40 mA. The widths carry the currents well inside the technology's limits (TopMetal2 16 mA/um, so a 12 um ring side takes 190 mA).
+The TopMetal2 straps form a sheet of 0.0145 x 50.4 / 10 = 0.073 ohm per square east to west, and the partitions' TopMetal1 straps one of 0.132 ohm per square north to south. With the stock grid (2.2 um straps every 75.6 um on both top layers) the two sheets would be 0.72 and 0.50 ohm per square, which is why the grid is wider than the platform's. At 1.25 times the peak the die draws about 238 mA a rail, half from the north taps and half from the south, so each tap carries about 40 mA. The widths carry the currents well inside the technology's limits (TopMetal2 16 mA/um, so a 10.5 um ring side takes 168 mA). The ring's two rails stand 5 um apart, because TopMetal2 lines wider than 5 um that run side by side for more than 50 um must (the kit's rule TM2.bR, one of its recommended rules); the ring's north and south sides are such lines over the whole die width. Sign-off's DRC does not run that rule.
 
 We analysed the top's grid ourselves (OpenROAD's ``analyze_power_grid`` with the six taps of each rail as sources) on a trial placement of the revision, still with the 170.10 um band. The partitions and the top's cells drew 1.43 times their whole-run power, 217.8 mW in all.
 
@@ -527,7 +527,7 @@ Each stage reads the previous stage's database and writes its own under ``build/
      - chains of single-fanout ``rebuffer`` buffers removed, the despreader rings' clocks delayed, then setup repair without rebuffering, hold repair and scan hops set on their lines
    * - global route
      - ``carrier-groute``, ``top-groute``
-     - at the top a diode beside every partition pin and every gate a partition drives, then congestion, repair on global-route parasitics and antenna repair
+     - at the top a diode beside every partition pin and every gate a partition drives, and beside every retimer SRAM input and every gate an SRAM output drives (inputs tied off by a tie cell within 20 um left out), then congestion, repair on global-route parasitics and antenna repair
    * - detailed route
      - ``carrier-route``, ``top-route``
      - detailed routing to no marker, antenna diodes and an incremental route

@@ -61,8 +61,13 @@ export BAND_STRAP_PITCH = 50.4
 export BAND_STRAP_OFFSET = 10.96
 export DIE_STRAP_WIDTH = 10.0
 export DIE_STRAP_PITCH = 50.4
-export RING_WIDTH = 12.0
-export RING_SPACING = 2.0
+# Ring: 2 um off the core, two 10.5 um rings 5 um apart, 2 um inside the die
+# edge. TopMetal2 lines wider than 5 um beside each other over more than
+# 50 um must stand 5 um apart (the kit's rule TM2.bR), and the ring's north
+# and south sides are such lines over the whole die width.
+export RING_WIDTH = 10.5
+export RING_SPACING = 5.0
+export RING_OFFSET = 2.0
 export TAP_LENGTH = 100.0
 export MACRO_STRAP_WIDTH = 2.0
 export MACRO_STRAP_PITCH = 12.0
@@ -111,6 +116,8 @@ export ANTENNA_ITERATIONS = 5
 # another incremental route, and a margin of 10 left four nets over the ratio
 # after the repair round's reroute
 export ANTENNA_MARGIN = 30
+# A retimer SRAM input tied off by a tie cell this close needs no diode
+export TIE_DIODE_REACH = 20.0
 
 # Detailed route
 export DETAILED_ROUTE_END_ITERATION = 64

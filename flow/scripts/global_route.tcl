@@ -46,10 +46,62 @@ if {[info exists ::env(PARTITION)]} {
             }
         }
     }
+    puts "partition antennas: $count diodes"
+
+    # SRAM antennas
+    # The SRAM's own wire behind each input pin takes up to 41% of the kit's
+    # ratio, and check_antennas does not count the gates and wire inside the
+    # macro, so repair_antennas left a retimer address pin over the ratio on
+    # the routed top. Every input pin of a retimer SRAM, and every gate that
+    # an SRAM output drives, gets a diode beside it before routing. An input
+    # tied off by a tie cell within TIE_DIODE_REACH needs none: the tie's
+    # own diffusion joins the net on Metal1, a few microns from the pin.
+    set reach [expr {round($::env(TIE_DIODE_REACH) * [$block getDbUnitsPerMicron])}]
+    set macro_count 0
+    set tied 0
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $::env(MACROS) [[$inst getMaster] getName]] < 0} continue
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$pin isInputSignal]} {
+                set targets [list $pin]
+                lassign [$pin getAvgXY] -> px py
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    if {![string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} continue
+                    lassign [$driver getAvgXY] -> dx dy
+                    if {abs($dx - $px) + abs($dy - $py) <= $reach} {
+                        set targets {}
+                        incr tied
+                    }
+                }
+            } else {
+                set targets {}
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                        lappend targets $load
+                    }
+                }
+            }
+            foreach target $targets {
+                lassign [$target getAvgXY] -> x y
+                set cell [odb::dbInst_create $block $diode macro_antenna_$macro_count]
+                $cell setLocation [expr {int($x)}] [expr {int($y)}]
+                $cell setPlacementStatus PLACED
+                [$cell findITerm A] connect $net
+                incr macro_count
+            }
+        }
+    }
+    if {$macro_count == 0} {
+        error "no SRAM pin got a diode, see MACROS"
+    }
+    puts "SRAM antennas: $macro_count diodes, $tied tied inputs without one"
+
     detailed_placement
     check_placement -verbose
     global_connect
-    puts "partition antennas: $count diodes"
 }
 
 # Guides

@@ -23,7 +23,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # that the stubs below can join the two.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $::env(RING_WIDTH) \
-    -spacings $::env(RING_SPACING) -core_offsets $::env(RING_SPACING)
+    -spacings $::env(RING_SPACING) -core_offsets $::env(RING_OFFSET)
 add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(BAND_STRAP_WIDTH) \
     -pitch $::env(BAND_STRAP_PITCH) -offset $::env(BAND_STRAP_OFFSET) \
