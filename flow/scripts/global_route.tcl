@@ -51,53 +51,139 @@ if {[info exists ::env(PARTITION)]} {
     # SRAM antennas
     # The SRAM's own wire behind each input pin takes up to 41% of the kit's
     # ratio, and check_antennas does not count the gates and wire inside the
-    # macro, so repair_antennas left a retimer address pin over the ratio on
-    # the routed top. Every input pin of a retimer SRAM, and every gate that
-    # an SRAM output drives, gets a diode beside it before routing. An input
-    # tied off by a tie cell within TIE_DIODE_REACH needs none: the tie's
-    # own diffusion joins the net on Metal1, a few microns from the pin.
-    set reach [expr {round($::env(TIE_DIODE_REACH) * [$block getDbUnitsPerMicron])}]
+    # macro. Every input pin of a retimer SRAM, and every gate that an SRAM
+    # output drives, gets a diode beside it before routing. An input tied off
+    # by a tie cell within TIE_DIODE_REACH needs none: the tie's own
+    # diffusion joins the net on Metal1, a few microns from the pin.
+    # The input diodes stand right below their pins, fixed, in the first row
+    # clear of the macro's halo and of the keep-out strip along the pair's pin
+    # edge, so that a diode joins its pin by a short straight Metal2 run; the
+    # cells that stood there move aside. Left to legalization, they stood a
+    # median 32 um off their pins, and their wires took the channel's
+    # horizontal tracks.
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($::env(TIE_DIODE_REACH) * $dbu)}]
+    set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+    set diode_width [$diode getWidth]
     set macro_count 0
+    set input_count 0
     set tied 0
     foreach inst [$block getInsts] {
         if {[lsearch -exact $::env(MACROS) [[$inst getMaster] getName]] < 0} continue
+        set outline [$inst getBBox]
+        # The row segments next to the halo on the pin edge, and what stands in them
+        set edge_rows {}
+        set top -1
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMax] > [$outline yMin] - $halo} continue
+            if {[$box xMax] <= [$outline xMin] || [$box xMin] >= [$outline xMax]} continue
+            set blocked 0
+            foreach blockage [$block getBlockages] {
+                set keepout [$blockage getBBox]
+                if {[$blockage isSoft] || [$keepout xMax] <= [$outline xMin] || [$keepout xMin] >= [$outline xMax]} continue
+                if {[$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {
+                    set blocked 1
+                }
+            }
+            if {$blocked} continue
+            if {[$box yMax] > $top} {
+                set top [$box yMax]
+                set edge_rows {}
+            }
+            if {[$box yMax] == $top} {
+                lappend edge_rows $row
+            }
+        }
+        if {![llength $edge_rows]} {
+            error "no row below [$inst getName] outside its halo"
+        }
+        set row_box [[lindex $edge_rows 0] getBBox]
+        set taken {}
+        foreach other [$block getInsts] {
+            if {![$other isFixed]} continue
+            set box [$other getBBox]
+            if {[$box yMax] <= [$row_box yMin] || [$box yMin] >= [$row_box yMax]} continue
+            lappend taken [list [$box xMin] [$box xMax]]
+        }
+        set pins {}
         foreach pin [$inst getITerms] {
             set net [$pin getNet]
             if {$net eq "NULL" || [$net isSpecial]} continue
+            lassign [$pin getAvgXY] -> px py
             if {[$pin isInputSignal]} {
-                set targets [list $pin]
-                lassign [$pin getAvgXY] -> px py
+                set tie 0
                 foreach driver [$net getITerms] {
                     if {![$driver isOutputSignal]} continue
                     if {![string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} continue
                     lassign [$driver getAvgXY] -> dx dy
                     if {abs($dx - $px) + abs($dy - $py) <= $reach} {
-                        set targets {}
-                        incr tied
+                        set tie 1
                     }
                 }
+                if {$tie} {
+                    incr tied
+                    continue
+                }
+                if {abs($py - [$outline yMin]) > $dbu} {
+                    error "[$inst getName]/[[$pin getMTerm] getName] is not on the macro's south edge"
+                }
+                lappend pins [list $px $pin]
             } else {
-                set targets {}
                 foreach load [$net getITerms] {
                     if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                        lappend targets $load
+                        lassign [$load getAvgXY] -> x y
+                        set cell [odb::dbInst_create $block $diode macro_antenna_$macro_count]
+                        $cell setLocation [expr {int($x)}] [expr {int($y)}]
+                        $cell setPlacementStatus PLACED
+                        [$cell findITerm A] connect $net
+                        incr macro_count
                     }
                 }
             }
-            foreach target $targets {
-                lassign [$target getAvgXY] -> x y
-                set cell [odb::dbInst_create $block $diode macro_antenna_$macro_count]
-                $cell setLocation [expr {int($x)}] [expr {int($y)}]
-                $cell setPlacementStatus PLACED
-                [$cell findITerm A] connect $net
-                incr macro_count
+        }
+        foreach entry [lsort -integer -index 0 $pins] {
+            lassign $entry px pin
+            set best ""
+            foreach row $edge_rows {
+                set box [$row getBBox]
+                set site [[$row getSite] getWidth]
+                set wanted [expr {[$box xMin] + round(($px - $diode_width / 2.0 - [$box xMin]) / double($site)) * $site}]
+                for {set step 0} {$step * $site <= 50 * $dbu} {incr step} {
+                    foreach x [list [expr {$wanted - $step * $site}] [expr {$wanted + $step * $site}]] {
+                        if {$x < [$box xMin] || $x + $diode_width > [$box xMax]} continue
+                        set free 1
+                        foreach span $taken {
+                            if {$x < [lindex $span 1] && $x + $diode_width > [lindex $span 0]} {
+                                set free 0
+                                break
+                            }
+                        }
+                        if {$free && ($best eq "" || abs($x - $wanted) < abs([lindex $best 0] - $wanted))} {
+                            set best [list $x $row]
+                        }
+                    }
+                    if {$best ne ""} break
+                }
             }
+            if {$best eq ""} {
+                error "no free site within 50 um below [$inst getName]/[[$pin getMTerm] getName]"
+            }
+            lassign $best x row
+            set cell [odb::dbInst_create $block $diode macro_antenna_$macro_count]
+            $cell setOrient [$row getOrient]
+            $cell setLocation $x [[$row getBBox] yMin]
+            $cell setPlacementStatus FIRM
+            [$cell findITerm A] connect [$pin getNet]
+            lappend taken [list $x [expr {$x + $diode_width}]]
+            incr macro_count
+            incr input_count
         }
     }
-    if {$macro_count == 0} {
+    if {$input_count == 0} {
         error "no SRAM pin got a diode, see MACROS"
     }
-    puts "SRAM antennas: $macro_count diodes, $tied tied inputs without one"
+    puts "SRAM antennas: $macro_count diodes, $input_count of them below input pins, $tied tied inputs without one"
 
     detailed_placement
     check_placement -verbose
