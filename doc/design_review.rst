@@ -406,7 +406,7 @@ The causes of C-18 (run record "The top rebuilt by the committed flow") are C-19
 Check against IS-856 and the register timing
 --------------------------------------------
 
-A check of the design against the standards that the specification names and against its own register timing found V-01 to V-05. Laying both levels out again from the mended RTL found C-23 to C-28, and mending the layouts' scan hops and port clock span found C-29 to C-33.
+A check of the design against the standards that the specification names and against its own register timing found V-01 to V-05. Laying both levels out again from the mended RTL found C-23 to C-28, and mending the layouts' scan hops and port clock span found C-29 to C-33. C-34 and C-35 are faults of the top's GDS under rules of the kit that sign-off does not run.
 
 .. list-table::
    :header-rows: 1
@@ -497,3 +497,13 @@ A check of the design against the standards that the specification names and aga
      - low
      - The top's ``scan_out`` stage moves the stepping latch at an end of any direct hop over 150 um in to a site where the hop is about 140 um, and stops if either of the latch's hops is still over the limit. The placement stage's repair is unchanged.
      - own chain check on a probe of the stage on the top's hold-round database (144 um)
+   * - C-34
+     - The ring's north and south sides were TopMetal2 rails 12 um wide and 2 um apart over the whole die width. TopMetal2 lines wider than 5 um that run side by side for more than 50 um must stand 5 um apart (the kit's recommended rule TM2.bR), which sign-off's DRC does not run; the kit's deck marked the ring at the die's centre line, north and south.
+     - medium
+     - The ring keeps its core offset and outer edge, with 10.5 um rails 5 um apart (``RING_WIDTH``, ``RING_SPACING``); a 10.5 um side may carry 168 mA at the kit's current density, against about 40 mA from each tap.
+     - the kit's TopMetal2 rules, recommended ones included, on the top's GDS
+   * - C-35
+     - Read on the GDS with the gates and wire inside the macros, and with a diode or driver counted only from the metal that joins it, the first retimer SRAM's ``A_ADDR[6]`` stood at 223 against 200 on Metal4. ``check_antennas`` judges a macro pin by its abstract's areas only, and the SRAM's own wire behind a pin takes up to 41% of the ratio, so the top's antenna repair with its 30% margin left that net.
+     - medium
+     - The top's global-route stage puts a diode beside every retimer SRAM input, fixed right below its pin in the first row clear of the halo and the pin-edge keep-out, and beside every gate that an SRAM output drives, as it does for the partitions' pins. Inputs tied off by a tie cell within 20 um have none.
+     - the kit's antenna rule read that way on the top's GDS
