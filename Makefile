@@ -40,8 +40,28 @@ early: $(CARRIER)/4_place.odb $(TOP)/synth/1_2_yosys.v $(CARRIER_VIEWS)
 	signoff run signoff/ceq_carrier.toml --early $(CARRIER)/4_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early_ceq_carrier
 	signoff run signoff/lyrebird_ceq.toml --early $(TOP)/synth/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/early_lyrebird_ceq
 
+# The kit's rules that sign-off does not run, on the GDS: the antenna ratio with
+# the wire inside macros and partitions and a diode counted only from the metal
+# that joins it (both levels), and the TopMetal2 wide-line spacing TM2.bR (the
+# top; the partition has no TopMetal2). Each check must fail on its bad input.
+.PHONY: gds-rules gds-rules-bad
+gds-rules: $(CARRIER)/final/final.gds $(TOP)/final/final.gds
+	status=0; \
+	scripts/gds_antenna.sh $(CARRIER)/final/final.gds ceq_carrier build/probe/antenna_ceq_carrier || status=1; \
+	scripts/gds_antenna.sh $(TOP)/final/final.gds lyrebird_ceq build/probe/antenna_lyrebird_ceq || status=1; \
+	klayout -b -r scripts/gds_tm2br.drc -rd input=$(TOP)/final/final.gds -rd topcell=lyrebird_ceq || status=1; \
+	exit $$status
+
+gds-rules-bad:
+	$(PYTHON_EXE) tests/cases/tm2br_bad.py build/probe/tm2br_bad.gds
+	out=$$(klayout -b -r scripts/gds_tm2br.drc -rd input=build/probe/tm2br_bad.gds -rd topcell=tm2br_bad 2>&1); \
+	status=$$?; echo "$$out"; [ $$status -ne 0 ] && grep -q "TM2.bR FAIL: 1 markers in tm2br_bad" <<< "$$out"
+	$(PYTHON_EXE) tests/cases/antenna_bad.py build/probe/antenna_bad.gds
+	out=$$(scripts/gds_antenna.sh build/probe/antenna_bad.gds antenna_bad build/probe/antenna_bad 2>&1); \
+	status=$$?; echo "$$out"; [ $$status -ne 0 ] && grep -q "Ant.b_Metal1 at .*m1_ratio 250.0" <<< "$$out"
+
 # CI: the function checks beside the partition's flow
-ci-function: model-test mutants lanes3
+ci-function: model-test mutants lanes3 gds-rules-bad
 
 ci-flow: flow-ci early
 
@@ -60,4 +80,5 @@ signoff: carrier-final top-final handoff
 	    OWN_CARRIER_CHAINS=build/handoff/ceq_carrier/ceq_carrier_scan.txt \
 	    OWN_TOP_CHAINS=build/handoff/lyrebird_ceq/lyrebird_ceq_scan.txt \
 	    OWN_NETLISTS="build/handoff/lyrebird_ceq/lyrebird_ceq.v build/handoff/ceq_carrier/ceq_carrier.v" || status=1; \
+	$(MAKE) --no-print-directory gds-rules || status=1; \
 	exit $$status

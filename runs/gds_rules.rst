@@ -1,0 +1,43 @@
+The kit's rules on the GDS that sign-off does not run
+=====================================================
+
+The GDS of the top signed off at commit 71a7994 broke two rules of the kit that ``signoff run`` does not check: the wide-line spacing of TopMetal2 (TM2.bR, two markers at (1,932.24, 15.24) and (1,932.24, 2,441.76) um) and the antenna ratio read with the gates and wire inside the macros and a diode or driver counted only from the metal that joins it (``u_retimer.gen_macro[0].u_sram.u_macro/A_ADDR[6]``, 223 against 200 on Metal4). This record follows the flow's mends of both (review cases C-34 and C-35) and what of the top they have been run on. The build folder was empty at the start, so both levels were laid out again from their synthesis. All runs used 8 threads unless named otherwise.
+
+The partition again, from an empty build folder
+-----------------------------------------------
+
+The partition's stages at commit 46c37bc do what those of commit 86b35fa did (the diode code of the global-route stage runs at the top only). ``make carrier-final carrier-views`` took 40 minutes from synthesis to the views; its ECO rounds read -0.276, -0.014 and 0.000 ns, as in the record of the layout signed off before. ``signoff run signoff/ceq_carrier.toml --record`` from a clean checkout of commit 46c37bc: SIGNOFF PASS ceq_carrier, 29 passed (setup 0.000 ns, hold +0.032 ns, 50.232 mW, 609,470 um² of cells), and the 18 figures it wrote left ``runs/signoff.csv`` unchanged.
+
+The kit's antenna rule read as above (``scripts/gds_antenna.sh``) on the partition's GDS: ``ANTENNA PASS: 0 markers in ceq_carrier``. The partition has no TopMetal2, so ``scripts/gds_tm2br.drc`` stops on it with "no TopMetal2 shape", and ``make gds-rules`` runs that check on the top only.
+
+The checks
+----------
+
+Both checks read a GDS and print a verdict, and each fails on a bad input that ``tests/cases`` writes (``make gds-rules-bad``, in CI):
+
+- ``scripts/gds_antenna.sh`` edits the kit's ``antenna.drc`` at run time as follows: no net counts as having a diode, and each layer's ratio is zero only where a diode joins the gate at that layer. It fails on a marker, on an edit that did not take, on a report that is missing or holds no Ant.b rule. On one 0.4 um² gate with 100 um² of Metal1 and no diode it prints ``Ant.b_Metal1 ... m1_ratio 250.0`` and six more (the same sum at each higher layer) and exits 1. The markers are judged against the kit's 200.
+- ``scripts/gds_tm2br.drc`` reads TM2.bR as a space check with projection over more than 50 um, kept where an edge belongs to a line wider than 5 um. The kit's deck writes the rule as a separation check between the layer and its own wide part; under KLayout 0.30.8 that finds nothing, not even on two 12 um lines 2 um apart over 200 um (the deck's TopMetal2 table through ``run_drc.py``, deep and flat mode: 0 markers). The project's check marks that pair once and leaves a pair 5 um apart alone.
+
+The ring
+--------
+
+The ring's TopMetal2 sides were 12 um rails 2 um apart. They are now 10.5 um rails 5 um apart, with the same core offset (2 um) and outer edge (2.24 um from the die edge), since the edge margin of 30 um holds no more. The power grid stage printed the same stubs (260 to the ring, 130 to band straps), TopVia1 cuts (22,372) and 154 ``PDN-0110`` warnings as a run of the earlier settings on the same floorplan. The ring's TopMetal2 boxes read VDD 2.24 to 12.74 um and VSS 17.74 to 28.24 um in y at the south side.
+
+SRAM input diodes
+-----------------
+
+A first form put a diode at every retimer SRAM input and every gate an SRAM output drives, and left them to legalization. The 372 input diodes stood a median 32 um from their pins, in the two rows below the pin-edge keep-out, among the output stage's cells, and after repair an output-stage net from ``place10982`` (spine, x 2,116 um) to ``_16083_`` (x 2,754 um) ran down the spine to the die's south edge, along it and up the east edge: -7.204 ns at global route (``out_data[18]``), against 0.00 ns for the same stage without SRAM diodes (4 threads). The detailed route of that database was stopped.
+
+Commit e97f491 sets each input diode, fixed, right below its pin in the first row clear of the halo and the keep-out (y 1,186.92 um), and lets legalization move the cells that stood there. The stage then printed ``SRAM antennas: 500 diodes, 372 of them below input pins, 192 tied inputs without one`` and ended at -0.01 ns setup and +0.02 ns hold on global-route parasitics, overflow 0.
+
+The top laid out again
+----------------------
+
+By the flow of commit e97f491 (``make handoff``):
+
+- detailed route: 0 markers after 42 min, then 34 antenna nets repaired and routed again; 0 markers, 65 minutes for the stage; ``check_antennas`` left 4 nets for the later stages;
+- hold round: 1,794 nets routed again, 0 markers, then an antenna repair and a second route, which stood at 67 markers after 59.5 minutes in one single-thread "guides tiles" iteration, and was still routing when this record was written.
+
+On a GDS made from the detailed-route database with the flow's merge (a probe, not a stage): ``scripts/gds_tm2br.drc`` found 0 markers (7,610 TopMetal2 shapes), and the antenna reading found no SRAM pin over the ratio, but six gates of top-level cells at 201.5 to 625.5, on the nets ``_10600_`` (two gates), ``u_despreader.write_release[13]``, ``net11547``, ``net14203`` and ``net12907``. The first four are the nets that ``check_antennas`` lists on that database. ``net12907`` (201.5) is not among them: the reading keeps the Metal1 to Metal3 wire that no diode or driver joins at those layers in the sum, while ``check_antennas`` judges the sum by the diode limit once a diode joins. The later stages' antenna rounds had not run on that database, so the figures do not stand for the final GDS.
+
+Not run at this point: the rest of the hold round, the antenna round, the ECO rounds, ``scan_out``, fill, final, GDS, hand-off, ``signoff run signoff/lyrebird_ceq.toml``, the own checks of the new pair and ``make gds-rules`` on its final GDS.

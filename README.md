@@ -2,11 +2,12 @@
 
 Lyrebird-CEQ is the four-carrier chip equalizer of an EV-DO Rev B forward link, in IHP SG13G2 at 117.9648 MHz (96 cycles per chip). It sits between the digital front end and the turbo decoder. Each carrier has its own hardened partition, `ceq_carrier`, which keeps one half-slot of half-chip samples from two antennas, trains a 128-tap fractionally spaced NLMS equalizer on every 96-chip pilot burst and filters the chips that follow. The top level, `lyrebird_ceq`, places the partition four times, descrambles and despreads the equalized chips into soft symbols, releases every soft symbol exactly 49,152 cycles after its reference sample, and holds the configuration packet handler, the MBIST controller and an IEEE 1149.1 TAP.
 
-The RTL is frozen at commit 8beb109 (doc/plan.rst, section "RTL freeze"). The figures below name their layouts and runs; the run records are `runs/rtl_mends.rst` (both levels laid out from that RTL) and `runs/hops_and_span.rst` (the scan-hop and clock-span mends). Release 1.0 (doc/release.rst) predates commit 8beb109, and no release has been made since.
+The RTL is frozen at commit 8beb109 (doc/plan.rst, section "RTL freeze"). The figures below name their layouts and runs; the run records are `runs/rtl_mends.rst` (both levels laid out from that RTL), `runs/hops_and_span.rst` (the scan-hop and clock-span mends) and `runs/gds_rules.rst` (the kit's rules on the GDS that sign-off does not run). Release 1.0 (doc/release.rst) predates commit 8beb109, and no release has been made since.
 
-- Partition `ceq_carrier`: laid out again from its hold round by the flow of commit 86b35fa, whose stages after routing set the cells of every scan hop on the line between the hop's two chain elements (review case C-29). `SIGNOFF PASS ceq_carrier: 29 passed` with `--record` from a clean checkout of commit 86b35fa (setup 0.000 ns by latch time borrowing, hold +0.032 ns, 50.23 mW, 609,470 um², DRC and LVS clean); its row in `runs/signoff.csv` is that run. Longest scan hop 136 um (own chain check).
-- Top `lyrebird_ceq`: laid out again against that partition, from its floorplan, by the flow of commit 6bbbe6d (its stages before the `scan_out` stage are those of commit 25e1566, from which the layout started). `SIGNOFF PASS lyrebird_ceq: 30 passed` with `--record` from a clean checkout of commit 71a7994 (setup 0.000 ns by latch time borrowing, hold +0.022 ns, 228.19 mW, 574,218 um², IR 0.554% / 0.532% from the taps, DRC and LVS clean); its row in `runs/signoff.csv` is that run. Its ECO rounds give no flop that the port clock span holds useful skew (C-30), and its `scan_out` stage moves a stepping latch in on a direct hop over 150 um (C-33).
-- Every own check passes on the new pair (run at commit 71a7994): longest scan hop 144 um at the top and 136 um in the partition; the top's port flops and the partitions' port registers within 0.210 ns at the slow corner against the plan's 0.30 ns (0.399 ns listed before the RTL mends); flat timing met in every mode at both corners. `signoff/pending` is empty.
+- Partition `ceq_carrier`: laid out again from its hold round by the flow of commit 86b35fa, whose stages after routing set the cells of every scan hop on the line between the hop's two chain elements (review case C-29). `SIGNOFF PASS ceq_carrier: 29 passed` with `--record` from a clean checkout of commit 86b35fa (setup 0.000 ns by latch time borrowing, hold +0.032 ns, 50.23 mW, 609,470 um², DRC and LVS clean); its row in `runs/signoff.csv` is that run. Longest scan hop 136 um (own chain check). Laid out again from an empty build folder by the flow of commit 46c37bc, whose partition stages do what those of 86b35fa did, it gave `SIGNOFF PASS ceq_carrier: 29 passed` with `--record` from a clean checkout of 46c37bc and left every recorded figure as it was; the kit's antenna rule read on its GDS (`scripts/gds_antenna.sh`) finds no marker.
+- Top `lyrebird_ceq`, as signed off: laid out against that partition, from its floorplan, by the flow of commit 6bbbe6d (its stages before the `scan_out` stage are those of commit 25e1566, from which the layout started). `SIGNOFF PASS lyrebird_ceq: 30 passed` with `--record` from a clean checkout of commit 71a7994 (setup 0.000 ns by latch time borrowing, hold +0.022 ns, 228.19 mW, 574,218 um², IR 0.554% / 0.532% from the taps, DRC and LVS clean); its row in `runs/signoff.csv` is that run. Its ECO rounds give no flop that the port clock span holds useful skew (C-30), and its `scan_out` stage moves a stepping latch in on a direct hop over 150 um (C-33). Its GDS breaks two rules of the kit that sign-off does not run (section "Known issues").
+- Top `lyrebird_ceq` at this commit: the flow now draws the supply ring's TopMetal2 rails 5 um apart (C-34) and puts a diode right below every retimer SRAM input (C-35). The top laid out by it from an empty build folder (flow of commit e97f491) is routed (detailed route 0 markers); its hold round was still routing at this commit, and its later stages, hand-off, sign-off, own checks and GDS checks have not run. The top's row in `runs/signoff.csv` and the top's figures below are of the layout signed off at commit 71a7994, not of this flow.
+- Every own check passes on the pair signed off (run at commit 71a7994): longest scan hop 144 um at the top and 136 um in the partition; the top's port flops and the partitions' port registers within 0.210 ns at the slow corner against the plan's 0.30 ns (0.399 ns listed before the RTL mends); flat timing met in every mode at both corners. `signoff/pending` is empty.
 
 ![Routed top level: four partitions round the band and the full-height spine](runs/lyrebird_ceq_routed.png)
 
@@ -14,7 +15,7 @@ The RTL is frozen at commit 8beb109 (doc/plan.rst, section "RTL freeze"). The fi
 
 ## Targets and measured results
 
-The partition's figures come from its layout and its sign-off run of commit 86b35fa, the top's from its layout and its sign-off run of commit 71a7994, and the own checks' figures from their runs at commit 71a7994 on those two final databases; the RTL figures come from the sign-off runs' `bench`, `coverage` and `mutants` checks.
+The partition's figures come from its layout and its sign-off run of commit 86b35fa (the same at commit 46c37bc), the top's from its layout and its sign-off run of commit 71a7994, which the flow at this commit no longer makes, and the own checks' figures from their runs at commit 71a7994 on those two final databases; the RTL figures come from the sign-off runs' `bench`, `coverage` and `mutants` checks.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -54,17 +55,28 @@ Closed:
 - the floorplans of both levels, held by `scripts/check_floorplan.py`;
 - the partition's layout with its scan hops on their lines, signed off (SIGNOFF PASS, `--record`, clean checkout of commit 86b35fa), with its own chain and hold-cell checks passing (longest hop 136 um, hold cells 0.93%);
 - the partition's hand-off (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of every mode, scan definitions and pin order in `build/handoff/ceq_carrier`); its committed scan table and pin order came out unchanged;
-- the top laid out again against that partition, signed off (SIGNOFF PASS, `--record`, clean checkout of commit 71a7994), with its hand-off in `build/handoff/lyrebird_ceq` (its scan table, committed, changed with the new stitching; its pin order did not);
+- the top laid out against that partition, signed off (SIGNOFF PASS, `--record`, clean checkout of commit 71a7994), with its hand-off in `build/handoff/lyrebird_ceq` (its scan table, committed, changed with the new stitching; its pin order did not), though its GDS breaks the two rules in "Known issues";
+- the flow's mends of those two rules (supply ring 5 um apart on TopMetal2, C-34; retimer SRAM input diodes, C-35), and checks of both on the GDS (`make gds-rules`), each seen to fail on its bad input (`make gds-rules-bad`, in CI);
 - the own checks of the pair (X-check, scan shift, SDF shift, hold cells, chains, MBIST, flat timing, clock, summed IR), all passing at commit 71a7994, with no row left in `signoff/pending`; the port clock span at 0.210 ns meets the plan's 0.30 ns.
 
 Open:
 
+- the top laid out by the flow at this commit: its hold round was routing at this commit (detailed route done, 0 markers), and its antenna round, ECO rounds, `scan_out` stage, fill, final stage, GDS, hand-off, `signoff run signoff/lyrebird_ceq.toml --record`, own checks and `make gds-rules` have not run on it; `make handoff` continues from the last finished stage;
 - `make signoff` in one go from an empty build folder was not run; the layouts were made in several starts of `make` (run record "Scan hops on their lines and the top's port clock span");
 - no release has been made of this pair (Release 1.0 predates the RTL freeze).
 
-Weaknesses found and not yet mended: the placement stage's own hop repair (a stepping latch on any hop over 140 um after legalization) let a 151 um hop between two latches through on the new top; the top's `scan_out` stage mends such a hop after routing (C-33), and the partition has no stage that does. The hop alignment sets straight every hop more than 10 um off its line, and each stage after routing finds about 100 such hops again (the top's hold round set 147 cells and moved their neighbours, and 1,709 nets were routed again there, 691 on the earlier top), so the alignment does not settle from stage to stage. The partition's ECO rounds hold a resized chain element in place during legalization, where the top's leave it to legalize (C-32); no overlap occurred on the partition's layout. The stages before routing (clock tree, global route) leave their hold cells off their hops; the first stage after them sets them straight. The ECO rounds' buffer removal works on the worst path of each held miss only; on the new top no held flop missed, so it took out no buffer, and it has run only in the trial on the earlier top. The top's ECO rounds read a setup miss of -8.671 ns at the first retimer SRAM's address pins after round 1's route on the new top, as on the earlier top (-4.824 ns), which the next round's SRAM input buffers mended; why that route slows those pins was not found. The partition's ECO rounds time the nets that repair changes with wire load models (`EST-0027`), as on its layout signed off before (C-24); its setup repair runs without pin swaps, while the top's keeps them and routes swapped nets again between rounds only (C-25), and it keeps the rebuffer move that made the top's chains (C-26), though no chain showed on its layout. Rerouting a net after a resize still comes back far slower at times. The repair round that both levels share still moves the neighbours of every new cell during legalization (C-05). The ECO rounds' port budgets take their reference register when the constraints are read, before the rounds change the clock, and the delay cells in front of the `scan_out` port buffers mend the one case that sign-off showed, not the cause. The own MBIST simulation gives every flop a 0.1 ns clock-to-output delay, so it cannot see a hold fault from clock skew, which is left to sign-off's timing. The SDF shift runs in Icarus without timing checks and leaves out the SRAMs' arcs. Sign-off's DRC did not check density. The partition's view of its clock insertion is about 0.3 ns short of the top's context behind the tree builder's shared buffer (C-13). `MAC_INDEX[c][j]` is read as slot j of chip 400 is despread, so a write of one entry in those 16 cycles applies to the half-slot or the next by its slot (interface, section "Timing of register writes"). A stage's script must not be edited while the stage runs, since the tool reads it as it goes. Detailed routing at the top spends most of its time in one-thread "guides tiles" iterations (the new top's detailed route took 2 h 20 min). The ECO rounds are stages of the flow's chain (`flow/scripts/eco_top.tcl`, `flow/scripts/eco_carrier.tcl`), and so is the top's `scan_out` stage; the top's rounds that made the earlier top, signed off at commit 0738c79, are the file at commit 4fe0541, and no ECO script or metal patch outside the chain exists.
+Weaknesses found and not yet mended: The kit's antenna rule read on the GDS keeps in its sum the lower-layer wire that no diode or driver joins at that layer, while the flow's antenna repair works from `check_antennas`, which judges the sum by the diode's limit once a diode joins; on a GDS of the new top's detailed-route database the reading found six gates of top-level cells at 201.5 to 625.5, one of them on a net that `check_antennas` passed (run record "The kit's rules on the GDS that sign-off does not run"), so the final GDS may still hold such nets. The partition's own SRAM inputs have no diodes beside them (its GDS has no marker). The kit's deck writes TM2.bR as a separation check that finds nothing under KLayout 0.30.8; `scripts/gds_tm2br.drc` reads it as a space check. The new top's hold round spent 59.5 minutes in one single-thread "guides tiles" iteration of its second route. the placement stage's own hop repair (a stepping latch on any hop over 140 um after legalization) let a 151 um hop between two latches through on the new top; the top's `scan_out` stage mends such a hop after routing (C-33), and the partition has no stage that does. The hop alignment sets straight every hop more than 10 um off its line, and each stage after routing finds about 100 such hops again (the top's hold round set 147 cells and moved their neighbours, and 1,709 nets were routed again there, 691 on the earlier top), so the alignment does not settle from stage to stage. The partition's ECO rounds hold a resized chain element in place during legalization, where the top's leave it to legalize (C-32); no overlap occurred on the partition's layout. The stages before routing (clock tree, global route) leave their hold cells off their hops; the first stage after them sets them straight. The ECO rounds' buffer removal works on the worst path of each held miss only; on the new top no held flop missed, so it took out no buffer, and it has run only in the trial on the earlier top. The top's ECO rounds read a setup miss of -8.671 ns at the first retimer SRAM's address pins after round 1's route on the new top, as on the earlier top (-4.824 ns), which the next round's SRAM input buffers mended; why that route slows those pins was not found. The partition's ECO rounds time the nets that repair changes with wire load models (`EST-0027`), as on its layout signed off before (C-24); its setup repair runs without pin swaps, while the top's keeps them and routes swapped nets again between rounds only (C-25), and it keeps the rebuffer move that made the top's chains (C-26), though no chain showed on its layout. Rerouting a net after a resize still comes back far slower at times. The repair round that both levels share still moves the neighbours of every new cell during legalization (C-05). The ECO rounds' port budgets take their reference register when the constraints are read, before the rounds change the clock, and the delay cells in front of the `scan_out` port buffers mend the one case that sign-off showed, not the cause. The own MBIST simulation gives every flop a 0.1 ns clock-to-output delay, so it cannot see a hold fault from clock skew, which is left to sign-off's timing. The SDF shift runs in Icarus without timing checks and leaves out the SRAMs' arcs. Sign-off's DRC did not check density. The partition's view of its clock insertion is about 0.3 ns short of the top's context behind the tree builder's shared buffer (C-13). `MAC_INDEX[c][j]` is read as slot j of chip 400 is despread, so a write of one entry in those 16 cycles applies to the half-slot or the next by its slot (interface, section "Timing of register writes"). A stage's script must not be edited while the stage runs, since the tool reads it as it goes. Detailed routing at the top spends most of its time in one-thread "guides tiles" iterations (the new top's detailed route took 2 h 20 min). The ECO rounds are stages of the flow's chain (`flow/scripts/eco_top.tcl`, `flow/scripts/eco_carrier.tcl`), and so is the top's `scan_out` stage; the top's rounds that made the earlier top, signed off at commit 0738c79, are the file at commit 4fe0541, and no ECO script or metal patch outside the chain exists.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, writes the hand-off views and runs both sign-off runs and the own checks; the own checks' listed misses do not fail it while their rows stand. The layouts here were made in several starts of `make`; the whole target in one go was not run. Stage hashes depend on the checkout's path, because the synthesized netlists name it. `signoff run` is the project's sign-off, and no check of it is repeated by the project's own scripts.
+`make signoff` rebuilds both levels from a clean checkout to GDS, writes the hand-off views and runs both sign-off runs, the own checks and the GDS checks; the own checks' listed misses do not fail it while their rows stand. The layouts here were made in several starts of `make`; the whole target in one go was not run. Stage hashes depend on the checkout's path, because the synthesized netlists name it. `signoff run` is the project's sign-off, and no check of it is repeated by the project's own scripts.
+
+## Known issues
+
+Faults of a layout under the kit's rules or the project's own limits that `signoff run` does not show. Both below are on the GDS of the top signed off at commit 71a7994, the top that the build of commit f94fca2 makes:
+
+| name | fault | state |
+|---|---|---|
+| `lyrebird_ceq:drc:rule/TM2.bR` | 2 markers of "Min. space beside a line wider than 5.0 um, over a run of more than 50.0 um, is 5.0 um" at (1932.24, 15.24) and (1932.24, 2441.76) in `lyrebird_ceq`: the ring's north and south TopMetal2 sides, 12 um rails 2 um apart over the whole die width | the flow at this commit draws them 10.5 um wide and 5 um apart (C-34); `scripts/gds_tm2br.drc` finds 0 markers on a GDS made from the new top's detailed-route database; open until the new top's final GDS passes `make gds-rules` |
+| `lyrebird_ceq:antenna` | `u_retimer.gen_macro[0].u_sram.u_macro/A_ADDR[6]` (net `net11015`): 223 on Metal4, against 200, with the gates and wire inside the macros and a diode or driver counted only from the metal that joins it | the flow at this commit puts a diode right below every retimer SRAM input and beside every gate an SRAM output drives (C-35); on a GDS of the new top's detailed-route database `scripts/gds_antenna.sh` finds no SRAM pin over the ratio, but six gates of top-level cells at 201.5 to 625.5 before the later stages' antenna rounds; open until the new top's final GDS passes `make gds-rules` |
 
 ## Layout of the repository
 
@@ -92,6 +104,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-tests, the testbench, coverage and the mutants at both levels, the three-lane test, the partition's flow through global placement with its floorplan check, the top's synthesis and the early sign-off run of both levels. It took 15 minutes in a clean clone of commit 0d762fe with an empty HOME (exit 0); the commits after it change only the README, the run record, the run table and one sentence of the physical design document.
+It runs the model's self-tests, the testbench, coverage and the mutants at both levels, the three-lane test, the GDS checks on their bad inputs, the partition's flow through global placement with its floorplan check, the top's synthesis and the early sign-off run of both levels. CITIME
 
-Other targets: `make signoff` builds both levels to GDS and their hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of every mode, in `build/handoff/`), runs the full sign-off of each and the own checks (`make own-checks`); `make vectors` rewrites `tests/cases/`, `make bench` runs the testbench alone, `make flow-place` takes both levels through placement and the top's global route, `make check-floorplan` checks both placed levels, `make flow-pictures` draws the placed pictures and `make carrier-picture top-picture` the routed ones. Build output goes to `build/`.
+Other targets: `make signoff` builds both levels to GDS and their hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of every mode, in `build/handoff/`), runs the full sign-off of each, the own checks (`make own-checks`) and the GDS checks (`make gds-rules`); `make vectors` rewrites `tests/cases/`, `make bench` runs the testbench alone, `make flow-place` takes both levels through placement and the top's global route, `make check-floorplan` checks both placed levels, `make gds-rules` runs the GDS checks of the kit's antenna rule (both levels) and of TM2.bR (the top) on the final GDS, `make gds-rules-bad` runs them on their bad inputs, `make flow-pictures` draws the placed pictures and `make carrier-picture top-picture` the routed ones. Build output goes to `build/`.
