@@ -501,9 +501,9 @@ A check of the design against the standards that the specification names and aga
      - The ring's north and south sides were TopMetal2 rails 12 um wide and 2 um apart over the whole die width. TopMetal2 lines wider than 5 um that run side by side for more than 50 um must stand 5 um apart (the kit's recommended rule TM2.bR), which sign-off's DRC does not run; the kit's deck marked the ring at the die's centre line, north and south.
      - medium
      - The ring keeps its core offset and outer edge, with 10.5 um rails 5 um apart (``RING_WIDTH``, ``RING_SPACING``); a 10.5 um side may carry 168 mA at the kit's current density, against about 40 mA from each tap.
-     - the kit's TopMetal2 rules, recommended ones included, on the top's GDS
+     - ``scripts/gds_tm2br.drc`` on the top's GDS (``make gds-rules``); open until the top laid out by this flow is finished
    * - C-35
      - Read on the GDS with the gates and wire inside the macros, and with a diode or driver counted only from the metal that joins it, the first retimer SRAM's ``A_ADDR[6]`` stood at 223 against 200 on Metal4. ``check_antennas`` judges a macro pin by its abstract's areas only, and the SRAM's own wire behind a pin takes up to 41% of the ratio, so the top's antenna repair with its 30% margin left that net.
      - medium
      - The top's global-route stage puts a diode beside every retimer SRAM input, fixed right below its pin in the first row clear of the halo and the pin-edge keep-out, and beside every gate that an SRAM output drives, as it does for the partitions' pins. Inputs tied off by a tie cell within 20 um have none.
-     - the kit's antenna rule read that way on the top's GDS
+     - ``scripts/gds_antenna.sh`` on the top's GDS (``make gds-rules``); open until the top laid out by this flow is finished

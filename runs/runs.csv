@@ -154,3 +154,14 @@ hops_and_span,lyrebird_ceq,signoff --record (clean checkout of 71a7994; SIGNOFF 
 hops_and_span,both levels,own checks on the new pair at 71a7994 (all pass; hops 144 and 136 um; port clock span 0.210 ns slow; flat timing setup 0.000 hold +0.050 slow +0.029 fast),0.000,,0.029,,,
 hops_and_span,both levels,CI .ci/run on a clean clone of 0d762fe (empty HOME; exit 0; 15 minutes),,,,,,
 hops_and_span,both levels,signoff lock in the working checkout after the top's sign-off (LOCK PASS; 0 of 2 locked files missing or changed),,,,,,
+gds_rules,ceq_carrier,laid out again from an empty build folder (flow of 46c37bc; ECO rounds -0.276 then -0.014 then 0.000 as recorded before),0.000,,0.030,,0,
+gds_rules,ceq_carrier,signoff --record (clean checkout of 46c37bc; SIGNOFF PASS 29 passed; runs/signoff.csv unchanged),0.000,,0.032,,0,609470
+gds_rules,ceq_carrier,kit antenna rule on the GDS with a diode counted only from the metal that joins it (scripts/gds_antenna.sh; 0 markers),,,,,0,
+gds_rules,lyrebird_ceq,global route with SRAM input diodes left to legalization (one output-stage net 5 mm round the die; stopped before detailed route),-7.204,-7.39,-0.20,0,,
+gds_rules,lyrebird_ceq,global route without SRAM diodes on the same database (4 threads; comparison),0.00,0.00,,0,,
+gds_rules,lyrebird_ceq,global route with SRAM input diodes fixed below their pins (flow of e97f491; 500 diodes; 372 below input pins),-0.01,-0.06,0.02,0,,
+gds_rules,lyrebird_ceq,detailed route (flow of e97f491; 65 minutes; 0 markers; 4 antenna nets left),,,,,0,
+gds_rules,lyrebird_ceq,GDS probe of the detailed-route database (TM2.bR 0 markers; antenna reading 6 gates of top cells at 201.5 to 625.5; no SRAM pin),,,,,,
+gds_rules,lyrebird_ceq,hold round (1794 nets routed again; second route at 67 markers after a 59.5 minute guides-tiles iteration; still running),,,,,,
+gds_rules,both levels,CI .ci/run on a clean clone of 8be5830 (empty HOME; 13 minutes; before the GDS checks joined make ci),,,,,,
+gds_rules,both levels,CI .ci/run on a clean clone of 448917b (empty HOME; exit 0; 12 minutes; GDS checks fail on their bad inputs),,,,,,
