@@ -429,7 +429,7 @@ Global routing uses layer reductions of 0.2 on Metal2 and Metal3 and 0.1 above. 
 
 At the top, global routing takes 5% off every layer. The crowded cells are in the channel under the retimer pair, and with 15% off Metal2 and Metal3 they sent one input-stage net 2.2 mm round the south-east partition (-5.16 ns after repair). At 5% the trial's global route converged in 14 s and repair met setup. After the clock tree, setup repair at the top had strung 40 single-fanout ``rebuffer`` buffers in a row on a side load of ``u_despreader.carrier[1]``, so a stage of its own removes every chain of such buffers and repairs setup again without rebuffering (85 buffers on the trial placement, setup from -1.03 to -0.61 ns). The repair round on extracted wires is the scripted ECO on the routed database at both levels. It buffers far SRAM outputs, mends slew and capacitance, repairs setup and then hold, and gives delay cells to latch inputs that hold repair leaves, all in one incremental route. Setup repair came into the round because detailed routing detours the top's long nets round its macros. On the revision's first routed top the output stage's read of the packet handler, 1.4 mm away, read 0.77 ns worse than at global route, and the round took the extracted flow-mode slack from -1.07 ns to -0.034 ns (the rest on ``scan_en``, which every sign-off mode holds constant). A latch that borrows reads a setup slack of exactly zero at its D pin, so ``repair_timing`` leaves hold misses there (RSZ-0064). The partition's stepping latches right behind ``scan_in`` were such a case, and two ``sg13g2_dlygate4sd1_1`` cells in front of each of the 14 took them from -0.084 ns to +0.064 ns. At the top a last stage follows on extracted wires. It puts antenna diodes first and then repairs slew and capacitance with them in place, because the repair round's diodes come after its electrical repair and had left two retimer data pins at three times their slew limit and two drivers over 300 fF. Up to two more antenna rounds follow while a net is over the ratio, and the top's repairs keep a 30% antenna margin.
 
-OpenROAD's ``check_antennas`` judges a pin of a macro or a partition by the areas that its abstract gives, not by the wire and gates inside it. The kit's antenna rule, read on the GDS with every gate and wire of the layout and with a diode or driver counted only from the metal that joins it, counts those too, and the retimer SRAM's own wire behind an input pin takes up to 41% of the ratio there. The top's global-route stage therefore puts a diode beside every partition pin and every gate that a partition drives, and beside every input of a retimer SRAM and every gate that an SRAM output drives, before the first global route. Each SRAM input diode stands fixed right below its pin, in the first row clear of the macro's halo and of the keep-out strip along the pair's pin edge (about 18 um from the pin), so that it joins its pin by a short straight Metal2 run, and the cells that stood there move aside; left to legalization among the channel's cells, the diodes stood a median 32 um off their pins and their wires took the channel's horizontal tracks. An input tied off by a tie cell within 20 um of it (``TIE_DIODE_REACH``) has no diode, since the tie's diffusion joins the net on Metal1. The partition's own SRAM inputs have no such diodes.
+OpenROAD's ``check_antennas`` judges a pin of a macro or a partition by the areas that its abstract gives, not by the wire and gates inside it. The kit's antenna rule, read on the GDS with every gate and wire of the layout and with a diode or driver counted only from the metal that joins it, counts those too, and the retimer SRAM's own wire behind an input pin takes up to 41% of the ratio there. The top's global-route stage therefore puts a diode beside every partition pin and every gate that a partition drives, and beside every input of a retimer SRAM and every gate that an SRAM output drives, before the first global route. Each SRAM input diode stands fixed right below its pin, in the first row clear of the macro's halo and of the keep-out strip along the pair's pin edge (about 18 um from the pin), so that it joins its pin by a short straight Metal2 run, and the cells that stood there move aside; left to legalization among the channel's cells, the diodes stood a median 32 um off their pins and their wires took the channel's horizontal tracks. An input tied off by a tie cell within 20 um of it (``TIE_DIODE_REACH``) has no diode, since the tie's diffusion joins the net on Metal1. The partition's own SRAM inputs have no such diodes. The diode limit hides such wire from ``check_antennas`` on ordinary nets too: where a net's lower layers carry wire that no diode or driver joins at those layers, the kit's reading keeps it in the sum after a higher layer joins a diode, and ``check_antennas`` does not. The top's GDS antenna round, after its ``scan_out`` stage, therefore reads the rule on a GDS of its routed database and puts a diode beside every input of each cell that holds a gate over the ratio.
 
 The top ends with ECO rounds on its routed database. Our extraction is nominal, while sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, so a round extracts the wires and writes one SPEF per corner with the same scale before it repairs anything. On the routed top of commit 953a618's flow that scale turned the flow's 0.000 ns into -0.630 ns on five band-crossing endpoints. A round buffers SRAM input pins over their slew limit (one retimer data net ran 2.1 mm round the macro for a 420 um span and read 2.30 ns against 0.595 ns), adds a clock buffer in front of any port register more than 0.2 ns before the port registers' mean, and repairs slew, capacitance, setup to 0.1 ns and hold. Unchanged cells are locked while the new and resized ones are legalized, so a round routes only a hundred nets or so again. The margin of 0.1 ns is there because the repair sees the nets of changed cells without their extracted wires, and rerouted paths came back up to 0.2 ns slower than it had estimated. Before commit b76e100 the resizer had no estimate at all for such nets and timed them with wire load models, that is with no wire (``EST-0027``); every net is now estimated from placement before the extracted wires are read, so a changed net falls back to its placement estimate. ``repair_design`` judges a net by its own estimate of the wire too, and on the top rebuilt at commit 02bdd36 it left four drivers of 880 um nets across the band at 302 to 326 fF against 300 fF, where placement had estimated 0.57 of the extracted capacitance. A round therefore reads the slow corner once more with 15% more capacitance and gives any driver over its limit the next drive strength of its cell until none is. On that reading a net whose edge is slower than 1.5 ns also gets the next drive strength of its driver, or an ``sg13g2_buf_4`` beside a driver that has none (delay cells, partitions, macros and clock nets stay as they are): the same top's MBIST collar path missed by 0.060 ns through an ``o21ai_1`` and a ``nand4_1`` with 1.89 ns and 1.69 ns edges on band-wide wires, and the rule found 30 such drivers on it. The stage stops after a round that finds nothing, or after four (run record "Top ECO rounds at sign-off's corner scale"). Setup repair in the rounds leaves out the rebuffer move, as the rebuffer stage after the tree does, since it strings single-fanout buffers in series on the worst path of the moment (review case C-26). A register clock pin slower than 0.150 ns at the slow corner gets an ``sg13g2_buf_2`` beside it, since the clock-tree stage can leave a branch buffer far from its sinks when a partition stands in between (C-27).
 
@@ -448,7 +448,7 @@ Scan placement
 
 The flops are swapped for scan flops at the floorplan stage, before the power grid, and every scan enable joins ``scan_en``. Every scan port gets a buffer beside its pin before global placement, so that the chains, which are stitched after global placement, still meet a port buffer at each end. Chains are stitched by placement after global placement, before repair, and a last pass after legalization mends any hop that legalization stretched past 140 um. At the top, each chain's first element is a stepping latch right behind the ``scan_in`` port buffer. Hold repair later puts delay cells between the port and that latch, and legalization spreads them round the port field. On an earlier routed top the first hop ran through them for up to 222 um, and the latch keeps that detour out of the hop that follows.
 
-Every stage that inserts or resizes cells after routing (the repair round of both levels, the partition's ECO rounds, the top's antenna round, ECO rounds and ``scan_out`` hold stage), and the top's rebuffer-chain stage after the tree, keeps the cells of every hop on the line between the hop's two chain elements (``flow/scripts/scan_hops.tcl``). A hop whose path, pin to pin, runs more than 10 um beyond the straight distance between its elements has its buffers and delay cells set in order on free sites along that line, each where its centre adds least to the path (with a quarter of its distance from its evenly spaced point added, to spread them). A cell on the hop that also drives logic off it is copied, with every cell before it, and the copies carry the hop, unless the copy would put the hop's first net over the kit's fanout limit of 8. Legalization then holds every legal hop cell and chain element in place and moves the cells they overlap aside, also where a stage locks its unchanged cells. The stages before routing (clock tree and global route) leave their hold cells where repair puts them, and the first stage after them sets the hops straight, whichever stage made their cells. A hop with no cell on it cannot be set straighter, and the placement stage's hop repair (a stepping latch at the middle of any hop over 140 um after legalization) leaves such hops a few microns of room only, which clock tree synthesis and later legalizations can take: on the top laid out at commit 25e1566 the hop from ``scan_lockup_step226`` to ``scan_lockup_fix6`` came out at 151 um. The top's ``scan_out`` stage, its last before filling, therefore moves the stepping latch at either end of any direct hop over 150 um toward the element across the hop, until the hop is 140 um long, to the free site that adds least to the latch's two hops together, holds it there during legalization, and stops if either hop is still over 150 um (a probe of the stage on that top's hold-round database moved the latch by 7.7 um and the own chain check read 144 um).
+Every stage that inserts or resizes cells after routing (the repair round of both levels, the partition's ECO rounds, the top's antenna round, ECO rounds and ``scan_out`` hold stage), and the top's rebuffer-chain stage after the tree, keeps the cells of every hop on the line between the hop's two chain elements (``flow/scripts/scan_hops.tcl``). A hop whose path, pin to pin, runs more than 10 um beyond the straight distance between its elements has its buffers and delay cells set in order on free sites along that line, each where its centre adds least to the path (with a quarter of its distance from its evenly spaced point added, to spread them). A cell on the hop that also drives logic off it is copied, with every cell before it, and the copies carry the hop, unless the copy would put the hop's first net over the kit's fanout limit of 8. Legalization then holds every legal hop cell and chain element in place and moves the cells they overlap aside, also where a stage locks its unchanged cells. The stages before routing (clock tree and global route) leave their hold cells where repair puts them, and the first stage after them sets the hops straight, whichever stage made their cells. A hop with no cell on it cannot be set straighter, and the placement stage's hop repair (a stepping latch at the middle of any hop over 140 um after legalization) leaves such hops a few microns of room only, which clock tree synthesis and later legalizations can take: on the top laid out at commit 25e1566 the hop from ``scan_lockup_step226`` to ``scan_lockup_fix6`` came out at 151 um. The top's ``scan_out`` stage, its last that moves chain elements, therefore moves the stepping latch at either end of any direct hop over 150 um toward the element across the hop, until the hop is 140 um long, to the free site that adds least to the latch's two hops together, holds it there during legalization, and stops if either hop is still over 150 um (a probe of the stage on that top's hold-round database moved the latch by 7.7 um and the own chain check read 144 um).
 
 Hops are planned at 125 um at most. Where no flop lies within that reach, the chain gets stepping latches (``sg13g2_dllrq_1`` on ``clk``, named ``scan_lockup_*`` like the lockup latches), evenly spaced along the hop. A latch is open while its clock is low, so a bit passes any number of them in the same low phase and they add no shift cycle. Up to four latches within 20 um share one tie cell for their resets. A straight hop that would cross a macro (grown by 5 um) is replaced by one that turns a corner beside it, so that no latch is planned where legalization would push it far off.
 
@@ -548,6 +548,9 @@ Each stage reads the previous stage's database and writes its own under ``build/
    * - scan_out hold
      - ``top-scan-out``
      - at the top only: an ``sg13g2_dlygate4sd1_1`` in front of every ``scan_out`` port buffer, scan hops set on their lines, stepping latches moved in on direct hops over 150 um, unchanged cells locked, touched nets routed again, antenna repair; the stage stops on any router marker
+   * - GDS antenna round
+     - ``top-gds-antenna``
+     - at the top only: a GDS merged from the routed database as the final one is, the kit's antenna rule read on it with a diode or driver counted only from the metal that joins it (``scripts/gds_antenna.sh``), a diode beside every input of each cell that holds a gate over the ratio, scan hops set on their lines, touched nets routed again; a gate inside a partition or SRAM is listed and left
    * - fill and GDS
      - ``carrier-fill``, ``carrier-final``, ``top-fill``, ``top-final``
      - fill cells (``sg13g2_fill_1`` to ``_8``, no decap), the final database, SPEF and the GDS merged with the kit's layouts and, at the top, the partition's GDS with its own vias renamed

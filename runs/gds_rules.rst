@@ -40,4 +40,9 @@ By the flow of commit e97f491 (``make handoff``):
 
 On a GDS made from the detailed-route database with the flow's merge (a probe, not a stage): ``scripts/gds_tm2br.drc`` found 0 markers (7,610 TopMetal2 shapes), and the antenna reading found no SRAM pin over the ratio, but six gates of top-level cells at 201.5 to 625.5, on the nets ``_10600_`` (two gates), ``u_despreader.write_release[13]``, ``net11547``, ``net14203`` and ``net12907``. The first four are the nets that ``check_antennas`` lists on that database. ``net12907`` (201.5) is not among them: the reading keeps the Metal1 to Metal3 wire that no diode or driver joins at those layers in the sum, while ``check_antennas`` judges the sum by the diode limit once a diode joins. The later stages' antenna rounds had not run on that database, so the figures do not stand for the final GDS.
 
-Not run at this point: the rest of the hold round, the antenna round, the ECO rounds, ``scan_out``, fill, final, GDS, hand-off, ``signoff run signoff/lyrebird_ceq.toml``, the own checks of the new pair and ``make gds-rules`` on its final GDS.
+GDS antenna round
+-----------------
+
+``flow/scripts/gds_antenna.tcl`` is a stage of the top's chain after ``scan_out``: it writes a DEF of its database, merges a GDS as the final stage's recipe does, runs ``scripts/gds_antenna.sh`` on it and puts a diode beside every input of each cell that holds a gate over the ratio, then sets the scan hops straight, legalizes and routes the touched nets again. A trial of the stage on the new top's detailed-route database (a scratch output, 8 threads): the reading gave the same 52 markers, 12 gates in 6 cells, and the stage put 14 diodes (``hold13956``, ``hold13937``, ``hold14052``, ``place11547`` one each, ``_14681_`` and ``_14633_`` five each). The hop alignment set 139 cells on their lines (97 hops more than 10 um off), as every stage after routing does, and 545 nets were routed again. TRIALRESULT
+
+Not run at this point: the rest of the hold round, the antenna round, the ECO rounds, ``scan_out``, the GDS antenna round, fill, final, GDS, hand-off, ``signoff run signoff/lyrebird_ceq.toml``, the own checks of the new pair and ``make gds-rules`` on its final GDS.

@@ -6,7 +6,7 @@ The RTL is frozen at commit 8beb109 (doc/plan.rst, section "RTL freeze"). The fi
 
 - Partition `ceq_carrier`: laid out again from its hold round by the flow of commit 86b35fa, whose stages after routing set the cells of every scan hop on the line between the hop's two chain elements (review case C-29). `SIGNOFF PASS ceq_carrier: 29 passed` with `--record` from a clean checkout of commit 86b35fa (setup 0.000 ns by latch time borrowing, hold +0.032 ns, 50.23 mW, 609,470 um², DRC and LVS clean); its row in `runs/signoff.csv` is that run. Longest scan hop 136 um (own chain check). Laid out again from an empty build folder by the flow of commit 46c37bc, whose partition stages do what those of 86b35fa did, it gave `SIGNOFF PASS ceq_carrier: 29 passed` with `--record` from a clean checkout of 46c37bc and left every recorded figure as it was; the kit's antenna rule read on its GDS (`scripts/gds_antenna.sh`) finds no marker.
 - Top `lyrebird_ceq`, as signed off: laid out against that partition, from its floorplan, by the flow of commit 6bbbe6d (its stages before the `scan_out` stage are those of commit 25e1566, from which the layout started). `SIGNOFF PASS lyrebird_ceq: 30 passed` with `--record` from a clean checkout of commit 71a7994 (setup 0.000 ns by latch time borrowing, hold +0.022 ns, 228.19 mW, 574,218 um², IR 0.554% / 0.532% from the taps, DRC and LVS clean); its row in `runs/signoff.csv` is that run. Its ECO rounds give no flop that the port clock span holds useful skew (C-30), and its `scan_out` stage moves a stepping latch in on a direct hop over 150 um (C-33). Its GDS breaks two rules of the kit that sign-off does not run (section "Known issues").
-- Top `lyrebird_ceq` at this commit: the flow now draws the supply ring's TopMetal2 rails 5 um apart (C-34) and puts a diode right below every retimer SRAM input (C-35). The top laid out by it from an empty build folder (flow of commit e97f491) is routed (detailed route 0 markers); its hold round was still routing at this commit, and its later stages, hand-off, sign-off, own checks and GDS checks have not run. The top's row in `runs/signoff.csv` and the top's figures below are of the layout signed off at commit 71a7994, not of this flow.
+- Top `lyrebird_ceq` at this commit: the flow now draws the supply ring's TopMetal2 rails 5 um apart (C-34), puts a diode right below every retimer SRAM input (C-35), and after its `scan_out` stage reads the kit's antenna rule on a GDS of the routed database and puts diodes at the cells it finds over the ratio (GDS antenna round). The top laid out by it from an empty build folder (flow of commit e97f491) is routed (detailed route 0 markers); its hold round was still routing at this commit, and its later stages, hand-off, sign-off, own checks and GDS checks have not run. The top's row in `runs/signoff.csv` and the top's figures below are of the layout signed off at commit 71a7994, not of this flow.
 - Every own check passes on the pair signed off (run at commit 71a7994): longest scan hop 144 um at the top and 136 um in the partition; the top's port flops and the partitions' port registers within 0.210 ns at the slow corner against the plan's 0.30 ns (0.399 ns listed before the RTL mends); flat timing met in every mode at both corners. `signoff/pending` is empty.
 
 ![Routed top level: four partitions round the band and the full-height spine](runs/lyrebird_ceq_routed.png)
@@ -56,16 +56,16 @@ Closed:
 - the partition's layout with its scan hops on their lines, signed off (SIGNOFF PASS, `--record`, clean checkout of commit 86b35fa), with its own chain and hold-cell checks passing (longest hop 136 um, hold cells 0.93%);
 - the partition's hand-off (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of every mode, scan definitions and pin order in `build/handoff/ceq_carrier`); its committed scan table and pin order came out unchanged;
 - the top laid out against that partition, signed off (SIGNOFF PASS, `--record`, clean checkout of commit 71a7994), with its hand-off in `build/handoff/lyrebird_ceq` (its scan table, committed, changed with the new stitching; its pin order did not), though its GDS breaks the two rules in "Known issues";
-- the flow's mends of those two rules (supply ring 5 um apart on TopMetal2, C-34; retimer SRAM input diodes, C-35), and checks of both on the GDS (`make gds-rules`), each seen to fail on its bad input (`make gds-rules-bad`, in CI);
+- the flow's mends of those two rules (supply ring 5 um apart on TopMetal2, C-34; retimer SRAM input diodes and the GDS antenna round, C-35), and checks of both on the GDS (`make gds-rules`), each seen to fail on its bad input (`make gds-rules-bad`, in CI);
 - the own checks of the pair (X-check, scan shift, SDF shift, hold cells, chains, MBIST, flat timing, clock, summed IR), all passing at commit 71a7994, with no row left in `signoff/pending`; the port clock span at 0.210 ns meets the plan's 0.30 ns.
 
 Open:
 
-- the top laid out by the flow at this commit: its hold round was routing at this commit (detailed route done, 0 markers), and its antenna round, ECO rounds, `scan_out` stage, fill, final stage, GDS, hand-off, `signoff run signoff/lyrebird_ceq.toml --record`, own checks and `make gds-rules` have not run on it; `make handoff` continues from the last finished stage;
+- the top laid out by the flow at this commit: its hold round was routing at this commit (detailed route done, 0 markers), and its antenna round, ECO rounds, `scan_out` stage, GDS antenna round, fill, final stage, GDS, hand-off, `signoff run signoff/lyrebird_ceq.toml --record`, own checks and `make gds-rules` have not run on it; `make handoff` continues from the last finished stage;
 - `make signoff` in one go from an empty build folder was not run; the layouts were made in several starts of `make` (run record "Scan hops on their lines and the top's port clock span");
 - no release has been made of this pair (Release 1.0 predates the RTL freeze).
 
-Weaknesses found and not yet mended: The kit's antenna rule read on the GDS keeps in its sum the lower-layer wire that no diode or driver joins at that layer, while the flow's antenna repair works from `check_antennas`, which judges the sum by the diode's limit once a diode joins; on a GDS of the detailed-route database of the top laid out by this commit's flow the reading found six gates of top-level cells at 201.5 to 625.5, one of them on a net that `check_antennas` passed (run record "The kit's rules on the GDS that sign-off does not run"), so the final GDS may still hold such nets. The partition's own SRAM inputs have no diodes beside them (its GDS has no marker). The kit's deck writes TM2.bR as a separation check that finds nothing under KLayout 0.30.8; `scripts/gds_tm2br.drc` reads it as a space check. The hold round of the top laid out by this commit's flow spent 59.5 minutes in one single-thread "guides tiles" iteration of its second route. The placement stage's own hop repair (a stepping latch on any hop over 140 um after legalization) let a 151 um hop between two latches through on the top signed off at commit 71a7994; the top's `scan_out` stage mends such a hop after routing (C-33), and the partition has no stage that does. The hop alignment sets straight every hop more than 10 um off its line, and each stage after routing finds about 100 such hops again (the signed-off top's hold round set 147 cells and moved their neighbours, and 1,709 nets were routed again there, 691 on the top before it), so the alignment does not settle from stage to stage. The partition's ECO rounds hold a resized chain element in place during legalization, where the top's leave it to legalize (C-32); no overlap occurred on the partition's layout. The stages before routing (clock tree, global route) leave their hold cells off their hops; the first stage after them sets them straight. The ECO rounds' buffer removal works on the worst path of each held miss only; on the signed-off top no held flop missed, so it took out no buffer, and it has run only in the trial on the earlier top. The top's ECO rounds read a setup miss of -8.671 ns at the first retimer SRAM's address pins after round 1's route on the signed-off top, as on the top before it (-4.824 ns), which the next round's SRAM input buffers mended; why that route slows those pins was not found. The partition's ECO rounds time the nets that repair changes with wire load models (`EST-0027`), as on its layout signed off before (C-24); its setup repair runs without pin swaps, while the top's keeps them and routes swapped nets again between rounds only (C-25), and it keeps the rebuffer move that made the top's chains (C-26), though no chain showed on its layout. Rerouting a net after a resize still comes back far slower at times. The repair round that both levels share still moves the neighbours of every new cell during legalization (C-05). The ECO rounds' port budgets take their reference register when the constraints are read, before the rounds change the clock, and the delay cells in front of the `scan_out` port buffers mend the one case that sign-off showed, not the cause. The own MBIST simulation gives every flop a 0.1 ns clock-to-output delay, so it cannot see a hold fault from clock skew, which is left to sign-off's timing. The SDF shift runs in Icarus without timing checks and leaves out the SRAMs' arcs. Sign-off's DRC did not check density. The partition's view of its clock insertion is about 0.3 ns short of the top's context behind the tree builder's shared buffer (C-13). `MAC_INDEX[c][j]` is read as slot j of chip 400 is despread, so a write of one entry in those 16 cycles applies to the half-slot or the next by its slot (interface, section "Timing of register writes"). A stage's script must not be edited while the stage runs, since the tool reads it as it goes. Detailed routing at the top spends most of its time in one-thread "guides tiles" iterations (2 h 20 min for the signed-off top's detailed route, 65 minutes for that of the top laid out by this commit's flow). The ECO rounds are stages of the flow's chain (`flow/scripts/eco_top.tcl`, `flow/scripts/eco_carrier.tcl`), and so is the top's `scan_out` stage; the top's rounds that made the earlier top, signed off at commit 0738c79, are the file at commit 4fe0541, and no ECO script or metal patch outside the chain exists.
+Weaknesses found and not yet mended: The kit's antenna rule read on the GDS keeps in its sum the lower-layer wire that no diode or driver joins at that layer, while the flow's antenna repair works from `check_antennas`, which judges the sum by the diode's limit once a diode joins; on a GDS of the detailed-route database of the top laid out by this commit's flow the reading found six gates of top-level cells at 201.5 to 625.5, one of them on a net that `check_antennas` passed (run record "The kit's rules on the GDS that sign-off does not run"). The top's GDS antenna round mends what the reading finds after the `scan_out` stage, once, so a net that its own route puts over the ratio would stand; on the partition no such round runs (its GDS has no marker). The partition's own SRAM inputs have no diodes beside them (its GDS has no marker). The kit's deck writes TM2.bR as a separation check that finds nothing under KLayout 0.30.8; `scripts/gds_tm2br.drc` reads it as a space check. The hold round of the top laid out by this commit's flow spent 59.5 minutes in one single-thread "guides tiles" iteration of its second route. The placement stage's own hop repair (a stepping latch on any hop over 140 um after legalization) let a 151 um hop between two latches through on the top signed off at commit 71a7994; the top's `scan_out` stage mends such a hop after routing (C-33), and the partition has no stage that does. The hop alignment sets straight every hop more than 10 um off its line, and each stage after routing finds about 100 such hops again (the signed-off top's hold round set 147 cells and moved their neighbours, and 1,709 nets were routed again there, 691 on the top before it), so the alignment does not settle from stage to stage. The partition's ECO rounds hold a resized chain element in place during legalization, where the top's leave it to legalize (C-32); no overlap occurred on the partition's layout. The stages before routing (clock tree, global route) leave their hold cells off their hops; the first stage after them sets them straight. The ECO rounds' buffer removal works on the worst path of each held miss only; on the signed-off top no held flop missed, so it took out no buffer, and it has run only in the trial on the earlier top. The top's ECO rounds read a setup miss of -8.671 ns at the first retimer SRAM's address pins after round 1's route on the signed-off top, as on the top before it (-4.824 ns), which the next round's SRAM input buffers mended; why that route slows those pins was not found. The partition's ECO rounds time the nets that repair changes with wire load models (`EST-0027`), as on its layout signed off before (C-24); its setup repair runs without pin swaps, while the top's keeps them and routes swapped nets again between rounds only (C-25), and it keeps the rebuffer move that made the top's chains (C-26), though no chain showed on its layout. Rerouting a net after a resize still comes back far slower at times. The repair round that both levels share still moves the neighbours of every new cell during legalization (C-05). The ECO rounds' port budgets take their reference register when the constraints are read, before the rounds change the clock, and the delay cells in front of the `scan_out` port buffers mend the one case that sign-off showed, not the cause. The own MBIST simulation gives every flop a 0.1 ns clock-to-output delay, so it cannot see a hold fault from clock skew, which is left to sign-off's timing. The SDF shift runs in Icarus without timing checks and leaves out the SRAMs' arcs. Sign-off's DRC did not check density. The partition's view of its clock insertion is about 0.3 ns short of the top's context behind the tree builder's shared buffer (C-13). `MAC_INDEX[c][j]` is read as slot j of chip 400 is despread, so a write of one entry in those 16 cycles applies to the half-slot or the next by its slot (interface, section "Timing of register writes"). A stage's script must not be edited while the stage runs, since the tool reads it as it goes. Detailed routing at the top spends most of its time in one-thread "guides tiles" iterations (2 h 20 min for the signed-off top's detailed route, 65 minutes for that of the top laid out by this commit's flow). The ECO rounds are stages of the flow's chain (`flow/scripts/eco_top.tcl`, `flow/scripts/eco_carrier.tcl`), and so is the top's `scan_out` stage; the top's rounds that made the earlier top, signed off at commit 0738c79, are the file at commit 4fe0541, and no ECO script or metal patch outside the chain exists.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes the hand-off views and runs both sign-off runs, the own checks and the GDS checks; the own checks' listed misses do not fail it while their rows stand. The layouts here were made in several starts of `make`; the whole target in one go was not run. Stage hashes depend on the checkout's path, because the synthesized netlists name it. `signoff run` is the project's sign-off, and no check of it is repeated by the project's own scripts.
 
