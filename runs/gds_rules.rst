@@ -43,6 +43,6 @@ On a GDS made from the detailed-route database with the flow's merge (a probe, n
 GDS antenna round
 -----------------
 
-``flow/scripts/gds_antenna.tcl`` is a stage of the top's chain after ``scan_out``: it writes a DEF of its database, merges a GDS as the final stage's recipe does, runs ``scripts/gds_antenna.sh`` on it and puts a diode beside every input of each cell that holds a gate over the ratio, then sets the scan hops straight, legalizes and routes the touched nets again. A trial of the stage on the new top's detailed-route database (a scratch output, 8 threads): the reading gave the same 52 markers, 12 gates in 6 cells, and the stage put 14 diodes (``hold13956``, ``hold13937``, ``hold14052``, ``place11547`` one each, ``_14681_`` and ``_14633_`` five each). The hop alignment set 139 cells on their lines (97 hops more than 10 um off), as every stage after routing does, and 545 nets were routed again. TRIALRESULT
+``flow/scripts/gds_antenna.tcl`` is a stage of the top's chain after ``scan_out``: it writes a DEF of its database, merges a GDS as the final stage's recipe does, runs ``scripts/gds_antenna.sh`` on it and puts a diode beside every input of each cell that holds a gate over the ratio, then sets the scan hops straight, legalizes and routes the touched nets again. A trial of the stage on the new top's detailed-route database (a scratch output, 8 threads): the reading gave the same 52 markers, 12 gates in 6 cells, and the stage put 14 diodes (``hold13956``, ``hold13937``, ``hold14052``, ``place11547`` one each, ``_14681_`` and ``_14633_`` five each). The hop alignment set 139 cells on their lines (97 hops more than 10 um off), as every stage after routing does, and 545 nets were routed again. Its detailed route stood at 69 markers when its eighth iteration, a single-thread "guides tiles" one, began, and was still running when this record was written, so whether the 14 diodes clear the reading, and what the route leaves, was not read.
 
 Not run at this point: the rest of the hold round, the antenna round, the ECO rounds, ``scan_out``, the GDS antenna round, fill, final, GDS, hand-off, ``signoff run signoff/lyrebird_ceq.toml``, the own checks of the new pair and ``make gds-rules`` on its final GDS.

@@ -65,7 +65,7 @@ Open:
 - `make signoff` in one go from an empty build folder was not run; the layouts were made in several starts of `make` (run record "Scan hops on their lines and the top's port clock span");
 - no release has been made of this pair (Release 1.0 predates the RTL freeze).
 
-Weaknesses found and not yet mended: The kit's antenna rule read on the GDS keeps in its sum the lower-layer wire that no diode or driver joins at that layer, while the flow's antenna repair works from `check_antennas`, which judges the sum by the diode's limit once a diode joins; on a GDS of the detailed-route database of the top laid out by this commit's flow the reading found six gates of top-level cells at 201.5 to 625.5, one of them on a net that `check_antennas` passed (run record "The kit's rules on the GDS that sign-off does not run"). The top's GDS antenna round mends what the reading finds after the `scan_out` stage, once, so a net that its own route puts over the ratio would stand; on the partition no such round runs (its GDS has no marker). The partition's own SRAM inputs have no diodes beside them (its GDS has no marker). The kit's deck writes TM2.bR as a separation check that finds nothing under KLayout 0.30.8; `scripts/gds_tm2br.drc` reads it as a space check. The hold round of the top laid out by this commit's flow spent 59.5 minutes in one single-thread "guides tiles" iteration of its second route. The placement stage's own hop repair (a stepping latch on any hop over 140 um after legalization) let a 151 um hop between two latches through on the top signed off at commit 71a7994; the top's `scan_out` stage mends such a hop after routing (C-33), and the partition has no stage that does. The hop alignment sets straight every hop more than 10 um off its line, and each stage after routing finds about 100 such hops again (the signed-off top's hold round set 147 cells and moved their neighbours, and 1,709 nets were routed again there, 691 on the top before it), so the alignment does not settle from stage to stage. The partition's ECO rounds hold a resized chain element in place during legalization, where the top's leave it to legalize (C-32); no overlap occurred on the partition's layout. The stages before routing (clock tree, global route) leave their hold cells off their hops; the first stage after them sets them straight. The ECO rounds' buffer removal works on the worst path of each held miss only; on the signed-off top no held flop missed, so it took out no buffer, and it has run only in the trial on the earlier top. The top's ECO rounds read a setup miss of -8.671 ns at the first retimer SRAM's address pins after round 1's route on the signed-off top, as on the top before it (-4.824 ns), which the next round's SRAM input buffers mended; why that route slows those pins was not found. The partition's ECO rounds time the nets that repair changes with wire load models (`EST-0027`), as on its layout signed off before (C-24); its setup repair runs without pin swaps, while the top's keeps them and routes swapped nets again between rounds only (C-25), and it keeps the rebuffer move that made the top's chains (C-26), though no chain showed on its layout. Rerouting a net after a resize still comes back far slower at times. The repair round that both levels share still moves the neighbours of every new cell during legalization (C-05). The ECO rounds' port budgets take their reference register when the constraints are read, before the rounds change the clock, and the delay cells in front of the `scan_out` port buffers mend the one case that sign-off showed, not the cause. The own MBIST simulation gives every flop a 0.1 ns clock-to-output delay, so it cannot see a hold fault from clock skew, which is left to sign-off's timing. The SDF shift runs in Icarus without timing checks and leaves out the SRAMs' arcs. Sign-off's DRC did not check density. The partition's view of its clock insertion is about 0.3 ns short of the top's context behind the tree builder's shared buffer (C-13). `MAC_INDEX[c][j]` is read as slot j of chip 400 is despread, so a write of one entry in those 16 cycles applies to the half-slot or the next by its slot (interface, section "Timing of register writes"). A stage's script must not be edited while the stage runs, since the tool reads it as it goes. Detailed routing at the top spends most of its time in one-thread "guides tiles" iterations (2 h 20 min for the signed-off top's detailed route, 65 minutes for that of the top laid out by this commit's flow). The ECO rounds are stages of the flow's chain (`flow/scripts/eco_top.tcl`, `flow/scripts/eco_carrier.tcl`), and so is the top's `scan_out` stage; the top's rounds that made the earlier top, signed off at commit 0738c79, are the file at commit 4fe0541, and no ECO script or metal patch outside the chain exists.
+Weaknesses found and not yet mended: The kit's antenna rule read on the GDS keeps in its sum the lower-layer wire that no diode or driver joins at that layer, while the flow's antenna repair works from `check_antennas`, which judges the sum by the diode's limit once a diode joins; on a GDS of the detailed-route database of the top laid out by this commit's flow the reading found six gates of top-level cells at 201.5 to 625.5, one of them on a net that `check_antennas` passed (run record "The kit's rules on the GDS that sign-off does not run"). The top's GDS antenna round mends what the reading finds after the `scan_out` stage, once, so a net that its own route puts over the ratio would stand, and a trial of it on the detailed-route database was still routing at this commit, so its effect has not been read; on the partition no such round runs (its GDS has no marker). The partition's own SRAM inputs have no diodes beside them (its GDS has no marker). The kit's deck writes TM2.bR as a separation check that finds nothing under KLayout 0.30.8; `scripts/gds_tm2br.drc` reads it as a space check. The hold round of the top laid out by this commit's flow spent 59.5 minutes in one single-thread "guides tiles" iteration of its second route. The placement stage's own hop repair (a stepping latch on any hop over 140 um after legalization) let a 151 um hop between two latches through on the top signed off at commit 71a7994; the top's `scan_out` stage mends such a hop after routing (C-33), and the partition has no stage that does. The hop alignment sets straight every hop more than 10 um off its line, and each stage after routing finds about 100 such hops again (the signed-off top's hold round set 147 cells and moved their neighbours, and 1,709 nets were routed again there, 691 on the top before it), so the alignment does not settle from stage to stage. The partition's ECO rounds hold a resized chain element in place during legalization, where the top's leave it to legalize (C-32); no overlap occurred on the partition's layout. The stages before routing (clock tree, global route) leave their hold cells off their hops; the first stage after them sets them straight. The ECO rounds' buffer removal works on the worst path of each held miss only; on the signed-off top no held flop missed, so it took out no buffer, and it has run only in the trial on the earlier top. The top's ECO rounds read a setup miss of -8.671 ns at the first retimer SRAM's address pins after round 1's route on the signed-off top, as on the top before it (-4.824 ns), which the next round's SRAM input buffers mended; why that route slows those pins was not found. The partition's ECO rounds time the nets that repair changes with wire load models (`EST-0027`), as on its layout signed off before (C-24); its setup repair runs without pin swaps, while the top's keeps them and routes swapped nets again between rounds only (C-25), and it keeps the rebuffer move that made the top's chains (C-26), though no chain showed on its layout. Rerouting a net after a resize still comes back far slower at times. The repair round that both levels share still moves the neighbours of every new cell during legalization (C-05). The ECO rounds' port budgets take their reference register when the constraints are read, before the rounds change the clock, and the delay cells in front of the `scan_out` port buffers mend the one case that sign-off showed, not the cause. The own MBIST simulation gives every flop a 0.1 ns clock-to-output delay, so it cannot see a hold fault from clock skew, which is left to sign-off's timing. The SDF shift runs in Icarus without timing checks and leaves out the SRAMs' arcs. Sign-off's DRC did not check density. The partition's view of its clock insertion is about 0.3 ns short of the top's context behind the tree builder's shared buffer (C-13). `MAC_INDEX[c][j]` is read as slot j of chip 400 is despread, so a write of one entry in those 16 cycles applies to the half-slot or the next by its slot (interface, section "Timing of register writes"). A stage's script must not be edited while the stage runs, since the tool reads it as it goes. Detailed routing at the top spends most of its time in one-thread "guides tiles" iterations (2 h 20 min for the signed-off top's detailed route, 65 minutes for that of the top laid out by this commit's flow). The ECO rounds are stages of the flow's chain (`flow/scripts/eco_top.tcl`, `flow/scripts/eco_carrier.tcl`), and so is the top's `scan_out` stage; the top's rounds that made the earlier top, signed off at commit 0738c79, are the file at commit 4fe0541, and no ECO script or metal patch outside the chain exists.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes the hand-off views and runs both sign-off runs, the own checks and the GDS checks; the own checks' listed misses do not fail it while their rows stand. The layouts here were made in several starts of `make`; the whole target in one go was not run. Stage hashes depend on the checkout's path, because the synthesized netlists name it. `signoff run` is the project's sign-off, and no check of it is repeated by the project's own scripts.
 
