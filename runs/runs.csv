@@ -166,3 +166,4 @@ gds_rules,lyrebird_ceq,hold round (1794 nets routed again; second route at 67 ma
 gds_rules,both levels,CI .ci/run on a clean clone of 8be5830 (empty HOME; 13 minutes; before the GDS checks joined make ci),,,,,,
 gds_rules,both levels,CI .ci/run on a clean clone of 448917b (empty HOME; exit 0; 12 minutes; GDS checks fail on their bad inputs),,,,,,
 gds_rules,lyrebird_ceq,GDS antenna round trial on the detailed-route database (52 markers; 12 gates in 6 cells; 14 diodes; 545 nets routed again; route at 69 markers and still running),,,,,,
+gds_rules,both levels,CI .ci/run on a clean clone of f721078 (empty HOME; exit 0; 15 minutes),,,,,,

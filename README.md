@@ -104,6 +104,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-tests, the testbench, coverage and the mutants at both levels, the three-lane test, the GDS checks on their bad inputs, the partition's flow through global placement with its floorplan check, the top's synthesis and the early sign-off run of both levels. It took 12 minutes in a clean clone of commit 448917b with an empty HOME (exit 0); the commits after it change only the README, the review table and the run table.
+It runs the model's self-tests, the testbench, coverage and the mutants at both levels, the three-lane test, the GDS checks on their bad inputs, the partition's flow through global placement with its floorplan check, the top's synthesis and the early sign-off run of both levels. It took 15 minutes in a clean clone of commit f721078 with an empty HOME (exit 0); the commits after it change only the README, the run record and the run table.
 
 Other targets: `make signoff` builds both levels to GDS and their hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of every mode, in `build/handoff/`), runs the full sign-off of each, the own checks (`make own-checks`) and the GDS checks (`make gds-rules`); `make vectors` rewrites `tests/cases/`, `make bench` runs the testbench alone, `make flow-place` takes both levels through placement and the top's global route, `make check-floorplan` checks both placed levels, `make gds-rules` runs the GDS checks of the kit's antenna rule (both levels) and of TM2.bR (the top) on the final GDS, `make gds-rules-bad` runs them on their bad inputs, `make flow-pictures` draws the placed pictures and `make carrier-picture top-picture` the routed ones. Build output goes to `build/`.
