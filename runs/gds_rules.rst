@@ -38,7 +38,7 @@ By the flow of commit e97f491 (``make handoff``):
 - detailed route: 0 markers after 42 min, then 34 antenna nets repaired and routed again; 0 markers, 65 minutes for the stage; ``check_antennas`` left 4 nets for the later stages;
 - hold round: 1,794 nets routed again, 0 markers, then an antenna repair and a second route, which stood at 67 markers after 59.5 minutes in one single-thread "guides tiles" iteration, and was still routing when this record was written.
 
-On a GDS made from the detailed-route database with the flow's merge (a probe, not a stage): ``scripts/gds_tm2br.drc`` found 0 markers (7,610 TopMetal2 shapes), and the antenna reading found no SRAM pin over the ratio, but six gates of top-level cells at 201.5 to 625.5, on the nets ``_10600_`` (two gates), ``u_despreader.write_release[13]``, ``net11547``, ``net14203`` and ``net12907``. The first four are the nets that ``check_antennas`` lists on that database. ``net12907`` (201.5) is not among them: the reading keeps the Metal1 to Metal3 wire that no diode or driver joins at those layers in the sum, while ``check_antennas`` judges the sum by the diode limit once a diode joins. The later stages' antenna rounds had not run on that database, so the figures do not stand for the final GDS.
+On a GDS made from the detailed-route database with the flow's merge (a probe, not a stage): ``scripts/gds_tm2br.drc`` found 0 markers (7,610 TopMetal2 shapes), and the antenna reading found no SRAM pin over the ratio, but gates of six top-level cells at 201.5 to 625.5: ``hold13956`` (201.5, input net ``net12907``), ``hold13937`` (218.4, ``net14203``), ``hold14052`` (625.5, ``u_despreader.write_release[13]``), ``place11547`` (231.5, ``net11547``), ``_14681_`` (496.3) and ``_14633_`` (479.3), the last two with five inputs each and the net ``_10600_`` in common. ``check_antennas`` lists ``_10600_``, ``u_despreader.write_release[13]``, ``net11547`` and ``net14203`` on that database, and passes ``net12907``. The reading's sum for ``hold13956`` is the same from Metal3 up to TopMetal2, so its excess lies on Metal1 to Metal3. The reading keeps wire that no diode or driver joins at its own layer in the sum, while ``check_antennas`` judges the sum by the diode's limit once a diode joins; that is the likely reason the two differ on ``net12907``, which was not traced on its wires. The later stages' antenna rounds had not run on that database, so the figures do not stand for the final GDS.
 
 GDS antenna round
 -----------------
