@@ -167,3 +167,6 @@ gds_rules,both levels,CI .ci/run on a clean clone of 8be5830 (empty HOME; 13 min
 gds_rules,both levels,CI .ci/run on a clean clone of 448917b (empty HOME; exit 0; 12 minutes; GDS checks fail on their bad inputs),,,,,,
 gds_rules,lyrebird_ceq,GDS antenna round trial on the detailed-route database (52 markers; 12 gates in 6 cells; 14 diodes; 545 nets routed again; route at 69 markers and still running),,,,,,
 gds_rules,both levels,CI .ci/run on a clean clone of f721078 (empty HOME; exit 0; 15 minutes),,,,,,
+gds_rules,lyrebird_ceq,power grid stage with the earlier ring settings on the new floorplan (comparison; same 260 and 130 stubs; 22372 TopVia1 cuts; 154 PDN-0110 warnings as with the new ring),,,,,,
+gds_rules,lyrebird_ceq,kit deck TopMetal2 table with recommended rules on a synthetic pair 12 um wide 2 um apart (run_drc.py deep and flat; 0 markers; TM2.bR as written finds nothing under KLayout 0.30.8),,,,,,
+gds_rules,both levels,GDS checks on their bad inputs (TM2.bR 1 marker; antenna Metal1 ratio 250; both fail as required),,,,,,
