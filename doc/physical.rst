@@ -561,7 +561,7 @@ Each stage reads the previous stage's database and writes its own under ``build/
      - ``handoff``
      - GDS, LEF, Liberty at three corners, netlist, SPEF, pin order and the SDC of every mode of each level in ``build/handoff/LEVEL``
 
-At the top, the hold round's two detailed routes run with ``DETAILED_ROUTE_END_ITERATION`` set to 4 for that stage alone (``INTERIM_ROUTE`` in ``flow/Makefile.inc``, written into the stage's stamp), so each ends after iteration 4 with the markers it has left, which the stage prints. Every ``detailed_route`` call rips up and routes all nets again in its first three iterations (the hold round's route after 76 antenna diodes began at 3,610 markers from a clean database), and the antenna and electrical round follows at once and routes to the level's end iteration, so the hold round's wires serve only its own antenna check and that round's extraction. Below 100 markers the router turns to guide and stubborn tile iterations, each tile in one thread; on the top with the SRAM input diodes, two such iterations of the hold round's second route took an hour each on 72 to 67 markers beside the first retimer SRAM's south-west corner. Wires left after iteration 4 hold detours: extracted after the hold round, ``net12795`` read 1.11 pF against 0.19 pF after the detailed route, and the clock net ``clknet_6_46_0_clk_regs`` 0.62 pF against 0.21 pF; the antenna round's slew and capacitance repair reads them as they are. The antenna round and the ECO rounds route to the end iteration, because the next round times their wires: with the antenna round's routes also stopped after iteration 4, the first ECO round read port registers clocked 1.1 ns late, and its incremental global route ran for over 50 minutes before the run was stopped.
+At the top, the hold round's two detailed routes run with ``DETAILED_ROUTE_END_ITERATION`` set to 4 for that stage alone (``INTERIM_ROUTE`` in ``flow/Makefile.inc``, written into the stage's stamp), so each ends after iteration 4 with the markers it has left, which the stage prints. Below 100 markers the router turns to guide and stubborn tile iterations, each tile in one thread, and on the top with the SRAM input diodes two such iterations of the hold round's second route took an hour each on 72 to 67 markers beside the first retimer SRAM's south-west corner. The antenna and electrical round follows at once and routes to the level's end iteration, as every other stage does, and its route clears what the hold round leaves (502 markers in, 0 out). Nets whose cells the hold round did not touch, and whose wires it did not remove, came out of it with longer wires (``net12795``, 0.19 pF extracted after the detailed route, 1.11 pF after the hold round, and the same after the antenna round); whether the incremental global route or the detailed route lengthened them was not traced.
 
 The thread count is pinned at 8, because placement and repair results depend on it. The kit's SRAM Liberty gives ``A_DOUT`` a ``max_capacitance`` of 6.4e-14 in a library whose unit is the picofarad, which stops the resizer. The flow therefore reads run-time copies under ``build/views/`` that read it as the 64 fF that was meant. Sign-off reads the kit's own views.
 
