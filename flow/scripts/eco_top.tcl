@@ -456,6 +456,84 @@ proc report_state {label} {
     }
 }
 
+# Nets sent round a partition
+# After routing, the incremental global router reads the detailed wires
+# against its own derated capacity. Where that overflows, beside the first
+# retimer SRAM, it rips up every net across the overflowed cells, round
+# after round, and reroutes them, so nets that no stage touched came out of
+# the top's hold round sent round the south-east partition: 13 nets whose
+# guides ran 400 um to 2.3 mm beyond their pins' box (none after the
+# detailed route), among them net12795 (0.19 pF extracted after the detailed
+# route, 1.11 pF after) and the clock net clknet_6_46_0_clk_regs (0.21 pF,
+# 0.62 pF), which made the first round read port registers clocked 1.1 ns
+# late and hold at -0.518 ns. Before the first round, every net whose
+# guides' box runs more than 400 um (half-perimeter) beyond its pins' box
+# loses its guides and wires and is routed again. The incremental global
+# routes of this stage allow the router's overflow and leave it to the
+# detailed route.
+proc detoured_nets {block limit_um} {
+    set dbu [$block getDbUnitsPerMicron]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set guides [$net getGuides]
+        if {[llength $guides] == 0} continue
+        set gx0 1e15; set gy0 1e15; set gx1 -1e15; set gy1 -1e15
+        foreach guide $guides {
+            set box [$guide getBox]
+            set gx0 [expr {min($gx0, [$box xMin])}]
+            set gy0 [expr {min($gy0, [$box yMin])}]
+            set gx1 [expr {max($gx1, [$box xMax])}]
+            set gy1 [expr {max($gy1, [$box yMax])}]
+        }
+        set px0 1e15; set py0 1e15; set px1 -1e15; set py1 -1e15
+        foreach pin [$net getITerms] {
+            lassign [$pin getAvgXY] ok x y
+            if {!$ok} continue
+            set px0 [expr {min($px0, $x)}]; set py0 [expr {min($py0, $y)}]
+            set px1 [expr {max($px1, $x)}]; set py1 [expr {max($py1, $y)}]
+        }
+        foreach port [$net getBTerms] {
+            set box [$port getBBox]
+            set px0 [expr {min($px0, [$box xMin])}]; set py0 [expr {min($py0, [$box yMin])}]
+            set px1 [expr {max($px1, [$box xMax])}]; set py1 [expr {max($py1, [$box yMax])}]
+        }
+        if {$px1 < $px0} continue
+        set extra [expr {(($gx1 - $gx0) + ($gy1 - $gy0) - ($px1 - $px0) - ($py1 - $py0)) / double($dbu)}]
+        if {$extra > $limit_um} {
+            lappend found [list $net $extra]
+        }
+    }
+    return $found
+}
+set detours [detoured_nets $block 400.0]
+foreach item [lsort -real -decreasing -index 1 $detours] {
+    lassign $item net extra
+    puts "detour: [$net getName] routed [format %.0f $extra] um beyond its pins' box"
+}
+puts "detours: [llength $detours] nets routed more than 400 um beyond their pins' box"
+if {[llength $detours]} {
+    global_route -start_incremental
+    foreach item $detours {
+        set net [lindex $item 0]
+        $net clearGuides
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        # A pin connected again makes the net dirty for the global router,
+        # which routes it afresh since it has no guides to reload
+        set pin [lindex [$net getITerms] 0]
+        $pin disconnect
+        $pin connect $net
+    }
+    global_route -end_incremental -allow_congestion
+    file delete -force $reports/7_eco_drc.rpt
+    detailed_route {*}$route_args
+    set still [detoured_nets $block 400.0]
+    puts "detours: [llength $still] nets still routed more than 400 um beyond their pins' box"
+}
+
 set summary [open $reports/7_eco.txt w]
 set rounds [dict get $eco rounds]
 set tapped {}
@@ -962,13 +1040,14 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     set line "round $round: [llength [dict keys $touched]] nets to route again, [llength $locked] cells held"
     puts $line
     puts $summary $line
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     file delete -force $reports/7_eco_drc.rpt
     detailed_route {*}$route_args
 
     # Antennas on the new wires
     for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-        repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+        repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) \
+            -allow_congestion
         check_placement -verbose
         global_connect
         detailed_route {*}$route_args

@@ -144,7 +144,10 @@ if {$count} {
         }
     }
     puts "GDS antenna round: [llength [dict keys $touched]] nets to route again"
-    global_route -end_incremental
+    # After routing, the global router's overflow is left to the detailed
+    # route, as in the ECO rounds (flow/scripts/eco_top.tcl, "Nets sent
+    # round a partition")
+    global_route -end_incremental -allow_congestion
     file delete -force $reports/7_gds_antenna_drc.rpt
     detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
         -output_drc $reports/7_gds_antenna_drc.rpt -verbose 1

@@ -204,10 +204,14 @@ dict for {name net} $touched {
     }
 }
 puts "scan_out hold: [dict size $touched] nets to route again, [llength $locked] cells held"
-global_route -end_incremental
+# After routing, the global router's overflow is left to the detailed route,
+# as in the ECO rounds (flow/scripts/eco_top.tcl, "Nets sent round a
+# partition")
+global_route -end_incremental -allow_congestion
 detailed_route {*}$route_args
 for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-    repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) \
+        -allow_congestion
     check_placement -verbose
     global_connect
     detailed_route {*}$route_args
