@@ -532,6 +532,9 @@ if {[llength $detours]} {
     detailed_route {*}$route_args
     set still [detoured_nets $block 400.0]
     puts "detours: [llength $still] nets still routed more than 400 um beyond their pins' box"
+    # The pins connected again in the database leave the placement estimates
+    # stale, and the first repair would stop with EST-0104
+    estimate_parasitics -placement
 }
 
 set summary [open $reports/7_eco.txt w]
