@@ -431,7 +431,7 @@ At the top, global routing takes 5% off every layer. The crowded cells are in th
 
 OpenROAD's ``check_antennas`` judges a pin of a macro or a partition by the areas that its abstract gives, not by the wire and gates inside it. The kit's antenna rule, read on the GDS with every gate and wire of the layout and with a diode or driver counted only from the metal that joins it, counts those too, and the retimer SRAM's own wire behind an input pin takes up to 41% of the ratio there. The top's global-route stage therefore puts a diode beside every partition pin and every gate that a partition drives, and beside every input of a retimer SRAM and every gate that an SRAM output drives, before the first global route. Each SRAM input diode stands fixed right below its pin, in the first row clear of the macro's halo and of the keep-out strip along the pair's pin edge (about 18 um from the pin), so that it joins its pin by a short straight Metal2 run, and the cells that stood there move aside; left to legalization among the channel's cells, the diodes stood a median 32 um off their pins and their wires took the channel's horizontal tracks. An input tied off by a tie cell within 20 um of it (``TIE_DIODE_REACH``) has no diode, since the tie's diffusion joins the net on Metal1. The partition's own SRAM inputs have no such diodes. The diode limit hides such wire from ``check_antennas`` on ordinary nets too: where a net's lower layers carry wire that no diode or driver joins at those layers, the kit's reading keeps it in the sum after a higher layer joins a diode, and ``check_antennas`` does not. The top's GDS antenna round, after its ``scan_out`` stage, therefore reads the rule on a GDS of its routed database and puts a diode beside every input of each cell that holds a gate over the ratio.
 
-The top ends with ECO rounds on its routed database. Our extraction is nominal, while sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, so a round extracts the wires and writes one SPEF per corner with the same scale before it repairs anything. On the routed top of commit 953a618's flow that scale turned the flow's 0.000 ns into -0.630 ns on five band-crossing endpoints. A round buffers SRAM input pins over their slew limit (one retimer data net ran 2.1 mm round the macro for a 420 um span and read 2.30 ns against 0.595 ns), adds a clock buffer in front of any port register more than 0.2 ns before the port registers' mean, and repairs slew, capacitance, setup to 0.1 ns and hold. Unchanged cells are locked while the new and resized ones are legalized, so a round routes only a hundred nets or so again. The margin of 0.1 ns is there because the repair sees the nets of changed cells without their extracted wires, and rerouted paths came back up to 0.2 ns slower than it had estimated. Before commit b76e100 the resizer had no estimate at all for such nets and timed them with wire load models, that is with no wire (``EST-0027``); every net is now estimated from placement before the extracted wires are read, so a changed net falls back to its placement estimate. ``repair_design`` judges a net by its own estimate of the wire too, and on the top rebuilt at commit 02bdd36 it left four drivers of 880 um nets across the band at 302 to 326 fF against 300 fF, where placement had estimated 0.57 of the extracted capacitance. A round therefore reads the slow corner once more with 15% more capacitance and gives any driver over its limit the next drive strength of its cell until none is. On that reading a net whose edge is slower than 1.5 ns also gets the next drive strength of its driver, or an ``sg13g2_buf_4`` beside a driver that has none (delay cells, partitions, macros and clock nets stay as they are): the same top's MBIST collar path missed by 0.060 ns through an ``o21ai_1`` and a ``nand4_1`` with 1.89 ns and 1.69 ns edges on band-wide wires, and the rule found 30 such drivers on it. The stage stops after a round that finds nothing, or after four (run record "Top ECO rounds at sign-off's corner scale"). Setup repair in the rounds leaves out the rebuffer move, as the rebuffer stage after the tree does, since it strings single-fanout buffers in series on the worst path of the moment (review case C-26). A register clock pin slower than 0.150 ns at the slow corner gets an ``sg13g2_buf_2`` beside it, since the clock-tree stage can leave a branch buffer far from its sinks when a partition stands in between (C-27).
+The top ends with ECO rounds on its routed database. Our extraction is nominal, while sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, so a round extracts the wires and writes one SPEF per corner with the same scale before it repairs anything. On the routed top of commit 953a618's flow that scale turned the flow's 0.000 ns into -0.630 ns on five band-crossing endpoints. A round buffers SRAM input pins over their slew limit (one retimer data net ran 2.1 mm round the macro for a 420 um span and read 2.30 ns against 0.595 ns), adds a clock buffer in front of any port register more than 0.2 ns before the port registers' mean, and repairs slew, capacitance, setup to 0.1 ns and hold. Unchanged cells are locked while the new and resized ones are legalized, so a round routes only a hundred nets or so again. The margin of 0.1 ns is there because the repair sees the nets of changed cells without their extracted wires, and rerouted paths came back up to 0.2 ns slower than it had estimated. Before commit b76e100 the resizer had no estimate at all for such nets and timed them with wire load models, that is with no wire (``EST-0027``); every net is now estimated from placement before the extracted wires are read, so a changed net falls back to its placement estimate. ``repair_design`` judges a net by its own estimate of the wire too, and on the top rebuilt at commit 02bdd36 it left four drivers of 880 um nets across the band at 302 to 326 fF against 300 fF, where placement had estimated 0.57 of the extracted capacitance. A round therefore reads the slow corner once more with 15% more capacitance and gives any driver over its limit the next drive strength of its cell until none is. On that reading a net whose edge is slower than 1.5 ns also gets the next drive strength of its driver, or an ``sg13g2_buf_4`` beside a driver that has none (delay cells, partitions, macros and clock nets stay as they are): the same top's MBIST collar path missed by 0.060 ns through an ``o21ai_1`` and a ``nand4_1`` with 1.89 ns and 1.69 ns edges on band-wide wires, and the rule found 30 such drivers on it. The stage stops after a round that finds nothing, or after four (run record "Top ECO rounds at sign-off's corner scale"). Before its first round the stage routes again every net whose guides' box runs more than 400 um (half-perimeter) beyond its pins' box, with its guides cleared and one pin connected again so that the global router takes it up afresh. After routing, the incremental global router reads the detailed wires against its own derated capacity, and where that overflows, beside the first retimer SRAM, it rips up every net across the overflowed cells, round after round: nets that no stage had touched came out of the top's hold round sent round the south-east partition (13 nets, 400 um to 2.3 mm beyond their pins' box, none after the detailed route; ``net12795`` 0.19 pF extracted after the detailed route and 1.11 pF after the hold round, the clock net ``clknet_6_46_0_clk_regs`` 0.21 pF and 0.62 pF), and the first ECO round read port registers clocked 1.1 ns late, hold at -0.518 ns and setup at -1.912 ns, and its own incremental global route ran for over 50 minutes. With the 12 such nets left after the antenna round routed again, the first round read -1.111 ns setup and -0.082 ns hold. The incremental global routes of the ECO rounds, the ``scan_out`` stage and the GDS antenna round, and their antenna repairs, therefore allow overflow (``-allow_congestion``) and leave it to the detailed router; the hold round (whose script the partition shares) and the antenna and electrical round (not changed, since it had run on this layout) do not, so they can still send nets round a partition, and the ECO stage's first step routes such nets again. Setup repair in the rounds leaves out the rebuffer move, as the rebuffer stage after the tree does, since it strings single-fanout buffers in series on the worst path of the moment (review case C-26). A register clock pin slower than 0.150 ns at the slow corner gets an ``sg13g2_buf_2`` beside it, since the clock-tree stage can leave a branch buffer far from its sinks when a partition stands in between (C-27).
 
 The rounds also move clocks, under three rules. They know the flops that the port clock span holds (section "Clock structure": the top's flops on the worst path into each data pin of a partition or capturing a path from its outputs, as the own clock check finds them in mode func) and the top's port registers. None of these flops is given useful skew. (1) From the second round on, any other flop whose D still misses setup while its Q's paths have 1 ns more than the miss to spare takes up to three ``sg13g2_buf_2`` in front of its clock pin, until it clocks the miss and 0.05 ns later; the hold repair of the same round then pads its D's short paths. (2) Where a held flop misses, each flop that launches a failing path into it, if the span does not hold it and its own D has 1 ns more than the miss to spare, takes its clock from one tree level higher: its clock pin moves to the input net of the buffer that drives it, at most twice, while that net drives fewer than eight pins and its driver stands within 100 um. Where a held flop misses, the single buffers on its worst path also come out, where the merged net then drives at most eight pins and lies within 60 um (half perimeter), so that repeaters on long wires stay, and the next round repairs slew, capacitance and setup on the merged nets: placement's repair leaves buffers on long chains of logic that later lie close together, and on the descrambler's path from the PN state of carrier 3 to ``chip_real[69]`` (45 cells) 15 buffers took 2.8 ns of 7.4 ns. (3) The span's flops other than the port registers are balanced toward their mean, as the plan's target asks: one clocked more than 0.15 ns before the mean gets up to three ``sg13g2_buf_2``, and one clocked more than 0.15 ns after it takes its clock one tree level higher, as in (2), where that level reaches it no earlier than 0.15 ns before the mean. Port registers keep their own rule above. Clock-tree cells stay locked while the hop cells set over them are legalized instead. Rules (2) and (3) and the buffer removal stay out of the last round, which is left to repair, and their edits are made in the database after the round's repairs, so the next round estimates every net again before it repairs (the resizer stops with ``EST-0104`` on a net edited in the database under stale estimates).
 
@@ -544,7 +544,7 @@ Each stage reads the previous stage's database and writes its own under ``build/
      - at the top only, on extracted wires: antenna diodes, slew and capacitance repair with the diodes in place, scan hops set on their lines, one incremental route, and up to two more antenna rounds
    * - ECO rounds at sign-off's corner scale
      - ``top-eco``
-     - at the top only, up to four rounds on extracted wires with the capacitance scaled as sign-off scales it: buffers next to SRAM input pins over their slew limit, clock buffers for early port registers and slow clock pins, useful skew for flops that the port clock span does not hold, earlier clocks for their launch flops, the span's other flops balanced toward their mean, slew and capacitance repair, drivers sized for their load with 15% margin and for edges over 1.5 ns, setup and hold repair, delay cells at latch inputs, scan hops set on their lines, unchanged cells locked during legalization, touched nets routed again, antenna repair
+     - at the top only, up to four rounds on extracted wires with the capacitance scaled as sign-off scales it: buffers next to SRAM input pins over their slew limit, clock buffers for early port registers and slow clock pins, useful skew for flops that the port clock span does not hold, earlier clocks for their launch flops, the span's other flops balanced toward their mean, slew and capacitance repair, drivers sized for their load with 15% margin and for edges over 1.5 ns, setup and hold repair, delay cells at latch inputs, scan hops set on their lines, unchanged cells locked during legalization, touched nets routed again, antenna repair; before the first round, nets routed more than 400 um beyond their pins' box routed again
    * - scan_out hold
      - ``top-scan-out``
      - at the top only: an ``sg13g2_dlygate4sd1_1`` in front of every ``scan_out`` port buffer, scan hops set on their lines, stepping latches moved in on direct hops over 150 um, unchanged cells locked, touched nets routed again, antenna repair; the stage stops on any router marker
