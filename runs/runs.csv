@@ -170,3 +170,10 @@ gds_rules,both levels,CI .ci/run on a clean clone of f721078 (empty HOME; exit 0
 gds_rules,lyrebird_ceq,power grid stage with the earlier ring settings on the new floorplan (comparison; same 260 and 130 stubs; 22372 TopVia1 cuts; 154 PDN-0110 warnings as with the new ring),,,,,,
 gds_rules,lyrebird_ceq,kit deck TopMetal2 table with recommended rules on a synthetic pair 12 um wide 2 um apart (run_drc.py deep and flat; 0 markers; TM2.bR as written finds nothing under KLayout 0.30.8),,,,,,
 gds_rules,both levels,GDS checks on their bad inputs (TM2.bR 1 marker; antenna Metal1 ratio 250; both fail as required),,,,,,
+gds_rules,lyrebird_ceq,hold round with routes to the end iteration (second route: iterations 5 and 6 one-thread guide tiles of 59.5 and 60.0 minutes on 72 to 67 markers; stopped at 3 markers after 2 h 20 min),,,,,,
+gds_rules,lyrebird_ceq,hold round with routes stopped after iteration 4 (1794 nets routed again; 75 antenna diodes; 502 markers left; about 30 minutes),,,,,502,
+gds_rules,lyrebird_ceq,antenna round with routes stopped after iteration 4 then its first ECO round (setup and hold as below; port registers at 4.322 and 4.344 ns; incremental global route over 50 minutes; stopped),-1.917,,-0.518,,225,
+gds_rules,lyrebird_ceq,antenna round routed to the end iteration then its first ECO round (same readings; cap not the cause),-1.912,,-0.518,,0,
+gds_rules,lyrebird_ceq,probe: nets with guides over 400 um beyond their pins' box (0 after detailed route; 13 after hold round; 12 after antenna round; up to 2335 um),,,,,,
+gds_rules,lyrebird_ceq,probe: detour reroute on the antenna round's database (12 nets; -allow_congestion global route 16 s; 0 left),,,,,,
+gds_rules,lyrebird_ceq,ECO round 1 after the detour reroute (flow of d9d41e9; 1814 nets routed again; route 0 markers),-1.111,,-0.082,,0,

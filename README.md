@@ -6,7 +6,7 @@ The RTL is frozen at commit 8beb109 (doc/plan.rst, section "RTL freeze"). The fi
 
 - Partition `ceq_carrier`: laid out again from its hold round by the flow of commit 86b35fa, whose stages after routing set the cells of every scan hop on the line between the hop's two chain elements (review case C-29). `SIGNOFF PASS ceq_carrier: 29 passed` with `--record` from a clean checkout of commit 86b35fa (setup 0.000 ns by latch time borrowing, hold +0.032 ns, 50.23 mW, 609,470 um², DRC and LVS clean); its row in `runs/signoff.csv` is that run. Longest scan hop 136 um (own chain check). Laid out again from an empty build folder by the flow of commit 46c37bc, whose partition stages do what those of 86b35fa did, it gave `SIGNOFF PASS ceq_carrier: 29 passed` with `--record` from a clean checkout of 46c37bc and left every recorded figure as it was; the kit's antenna rule read on its GDS (`scripts/gds_antenna.sh`) finds no marker.
 - Top `lyrebird_ceq`, as signed off: laid out against that partition, from its floorplan, by the flow of commit 6bbbe6d (its stages before the `scan_out` stage are those of commit 25e1566, from which the layout started). `SIGNOFF PASS lyrebird_ceq: 30 passed` with `--record` from a clean checkout of commit 71a7994 (setup 0.000 ns by latch time borrowing, hold +0.022 ns, 228.19 mW, 574,218 um², IR 0.554% / 0.532% from the taps, DRC and LVS clean); its row in `runs/signoff.csv` is that run. Its ECO rounds give no flop that the port clock span holds useful skew (C-30), and its `scan_out` stage moves a stepping latch in on a direct hop over 150 um (C-33). Its GDS breaks two rules of the kit that sign-off does not run (section "Known issues").
-- Top `lyrebird_ceq` at this commit: the flow now draws the supply ring's TopMetal2 rails 5 um apart (C-34), puts a diode right below every retimer SRAM input (C-35), and after its `scan_out` stage reads the kit's antenna rule on a GDS of the routed database and puts diodes at the cells it finds over the ratio (GDS antenna round). The top laid out by it from an empty build folder (flow of commit e97f491) is routed (detailed route 0 markers); its hold round was still routing at this commit, and its later stages, hand-off, sign-off, own checks and GDS checks have not run. The top's row in `runs/signoff.csv` and the top's figures below are of the layout signed off at commit 71a7994, not of this flow.
+- Top `lyrebird_ceq` at this commit: the flow now draws the supply ring's TopMetal2 rails 5 um apart (C-34), puts a diode right below every retimer SRAM input (C-35), and after its `scan_out` stage reads the kit's antenna rule on a GDS of the routed database and puts diodes at the cells it finds over the ratio (GDS antenna round). Its hold round's routes stop after iteration 4 (their markers are cleared by the antenna round's route), its ECO stage first routes again every net that the incremental global router has sent round a partition, and its stages after routing let that router leave overflow to the detailed router. The top laid out by it from an empty build folder is done through its antenna round (0 markers; stages up to detailed route by the flow of commit e97f491, hold round by that of 30623c0, antenna round by that of 2ea1e28); its ECO rounds (flow of d9d41e9) were running at this commit (round 1 read -1.111 ns setup and -0.082 ns hold after the detour reroute, and its route ended at 0 markers), and `scan_out`, the GDS antenna round, fill, final, GDS, hand-off, sign-off, own checks and GDS checks have not run on it. The top's row in `runs/signoff.csv` and the top's figures below are of the layout signed off at commit 71a7994, not of this flow.
 - Every own check passes on the pair signed off (run at commit 71a7994): longest scan hop 144 um at the top and 136 um in the partition; the top's port flops and the partitions' port registers within 0.210 ns at the slow corner against the plan's 0.30 ns (0.399 ns listed before the RTL mends); flat timing met in every mode at both corners. `signoff/pending` is empty.
 
 ![Routed top level: four partitions round the band and the full-height spine](runs/lyrebird_ceq_routed.png)
@@ -61,11 +61,11 @@ Closed:
 
 Open:
 
-- the top laid out by the flow at this commit: its hold round was routing at this commit (detailed route done, 0 markers), and its antenna round, ECO rounds, `scan_out` stage, GDS antenna round, fill, final stage, GDS, hand-off, `signoff run signoff/lyrebird_ceq.toml --record`, own checks and `make gds-rules` have not run on it; `make handoff` continues from the last finished stage;
+- the top laid out by the flow at this commit: done through its antenna and electrical round; its ECO rounds were running at this commit, and its `scan_out` stage, GDS antenna round, fill, final stage, GDS, hand-off, `signoff run signoff/lyrebird_ceq.toml --record`, own checks and `make gds-rules` have not run on it; `make handoff` continues from the last finished stage. Both known issues stay open until its final GDS passes `make gds-rules`;
 - `make signoff` in one go from an empty build folder was not run; the layouts were made in several starts of `make` (run record "Scan hops on their lines and the top's port clock span");
 - no release has been made of this pair (Release 1.0 predates the RTL freeze).
 
-Weaknesses found and not yet mended: The kit's antenna rule read on the GDS keeps in its sum the lower-layer wire that no diode or driver joins at that layer, while the flow's antenna repair works from `check_antennas`, which judges the sum by the diode's limit once a diode joins; on a GDS of the detailed-route database of the top laid out by this commit's flow the reading found six gates of top-level cells at 201.5 to 625.5, one of them on a net that `check_antennas` passed (run record "The kit's rules on the GDS that sign-off does not run"). The top's GDS antenna round mends what the reading finds after the `scan_out` stage, once, so a net that its own route puts over the ratio would stand, and a trial of it on the detailed-route database was still routing at this commit, so its effect has not been read; on the partition no such round runs (its GDS has no marker). The partition's own SRAM inputs have no diodes beside them (its GDS has no marker). The kit's deck writes TM2.bR as a separation check that finds nothing under KLayout 0.30.8; `scripts/gds_tm2br.drc` reads it as a space check. The hold round of the top laid out by this commit's flow spent 59.5 minutes in one single-thread "guides tiles" iteration of its second route. The placement stage's own hop repair (a stepping latch on any hop over 140 um after legalization) let a 151 um hop between two latches through on the top signed off at commit 71a7994; the top's `scan_out` stage mends such a hop after routing (C-33), and the partition has no stage that does. The hop alignment sets straight every hop more than 10 um off its line, and each stage after routing finds about 100 such hops again (the signed-off top's hold round set 147 cells and moved their neighbours, and 1,709 nets were routed again there, 691 on the top before it), so the alignment does not settle from stage to stage. The partition's ECO rounds hold a resized chain element in place during legalization, where the top's leave it to legalize (C-32); no overlap occurred on the partition's layout. The stages before routing (clock tree, global route) leave their hold cells off their hops; the first stage after them sets them straight. The ECO rounds' buffer removal works on the worst path of each held miss only; on the signed-off top no held flop missed, so it took out no buffer, and it has run only in the trial on the earlier top. The top's ECO rounds read a setup miss of -8.671 ns at the first retimer SRAM's address pins after round 1's route on the signed-off top, as on the top before it (-4.824 ns), which the next round's SRAM input buffers mended; why that route slows those pins was not found. The partition's ECO rounds time the nets that repair changes with wire load models (`EST-0027`), as on its layout signed off before (C-24); its setup repair runs without pin swaps, while the top's keeps them and routes swapped nets again between rounds only (C-25), and it keeps the rebuffer move that made the top's chains (C-26), though no chain showed on its layout. Rerouting a net after a resize still comes back far slower at times. The repair round that both levels share still moves the neighbours of every new cell during legalization (C-05). The ECO rounds' port budgets take their reference register when the constraints are read, before the rounds change the clock, and the delay cells in front of the `scan_out` port buffers mend the one case that sign-off showed, not the cause. The own MBIST simulation gives every flop a 0.1 ns clock-to-output delay, so it cannot see a hold fault from clock skew, which is left to sign-off's timing. The SDF shift runs in Icarus without timing checks and leaves out the SRAMs' arcs. Sign-off's DRC did not check density. The partition's view of its clock insertion is about 0.3 ns short of the top's context behind the tree builder's shared buffer (C-13). `MAC_INDEX[c][j]` is read as slot j of chip 400 is despread, so a write of one entry in those 16 cycles applies to the half-slot or the next by its slot (interface, section "Timing of register writes"). A stage's script must not be edited while the stage runs, since the tool reads it as it goes. Detailed routing at the top spends most of its time in one-thread "guides tiles" iterations (2 h 20 min for the signed-off top's detailed route, 65 minutes for that of the top laid out by this commit's flow). The ECO rounds are stages of the flow's chain (`flow/scripts/eco_top.tcl`, `flow/scripts/eco_carrier.tcl`), and so is the top's `scan_out` stage; the top's rounds that made the earlier top, signed off at commit 0738c79, are the file at commit 4fe0541, and no ECO script or metal patch outside the chain exists.
+Weaknesses found and not yet mended: The kit's antenna rule read on the GDS keeps in its sum the lower-layer wire that no diode or driver joins at that layer, while the flow's antenna repair works from `check_antennas`, which judges the sum by the diode's limit once a diode joins; on a GDS of the detailed-route database of the top laid out by this commit's flow the reading found six gates of top-level cells at 201.5 to 625.5, one of them on a net that `check_antennas` passed (run record "The kit's rules on the GDS that sign-off does not run"). The top's GDS antenna round mends what the reading finds after the `scan_out` stage, once, so a net that its own route puts over the ratio would stand, and a trial of it on the detailed-route database was still routing at this commit, so its effect has not been read; on the partition no such round runs (its GDS has no marker). The partition's own SRAM inputs have no diodes beside them (its GDS has no marker). The kit's deck writes TM2.bR as a separation check that finds nothing under KLayout 0.30.8; `scripts/gds_tm2br.drc` reads it as a space check. With its routes run to the end iteration, the hold round of the new top spent two single-thread "guides tiles" iterations of about an hour each on 72 to 67 markers beside the first retimer SRAM's south-west corner; the hold round's routes now stop after iteration 4 and leave 502 markers, which the antenna round's route clears (0 markers), so the hold round's own antenna check reads unfinished wires. After routing, the incremental global router rips up every net across cells where the detailed wires overflow its derated capacity, and on the new top its hold round sent 13 untouched nets round the south-east partition (up to 2.3 mm; a clock net from 0.21 to 0.62 pF); the ECO stage routes such nets again before its first round, but the hold round (its script is shared with the partition) and the antenna round still route without `-allow_congestion`, and the ECO rounds' round-2 miss at the first retimer SRAM's address pins on the signed-off top may have had the same cause, which was not traced. The detour check judges a net by its guides' box against its pins' box with a 400 um limit; a net that has to run round a macro for good reason would be routed again each time, and none was found on the detailed-route database. The placement stage's own hop repair (a stepping latch on any hop over 140 um after legalization) let a 151 um hop between two latches through on the top signed off at commit 71a7994; the top's `scan_out` stage mends such a hop after routing (C-33), and the partition has no stage that does. The hop alignment sets straight every hop more than 10 um off its line, and each stage after routing finds about 100 such hops again (the signed-off top's hold round set 147 cells and moved their neighbours, and 1,709 nets were routed again there, 691 on the top before it), so the alignment does not settle from stage to stage. The partition's ECO rounds hold a resized chain element in place during legalization, where the top's leave it to legalize (C-32); no overlap occurred on the partition's layout. The stages before routing (clock tree, global route) leave their hold cells off their hops; the first stage after them sets them straight. The ECO rounds' buffer removal works on the worst path of each held miss only; on the signed-off top no held flop missed, so it took out no buffer, and it has run only in the trial on the earlier top. The top's ECO rounds read a setup miss of -8.671 ns at the first retimer SRAM's address pins after round 1's route on the signed-off top, as on the top before it (-4.824 ns), which the next round's SRAM input buffers mended; why that route slows those pins was not found. The partition's ECO rounds time the nets that repair changes with wire load models (`EST-0027`), as on its layout signed off before (C-24); its setup repair runs without pin swaps, while the top's keeps them and routes swapped nets again between rounds only (C-25), and it keeps the rebuffer move that made the top's chains (C-26), though no chain showed on its layout. Rerouting a net after a resize still comes back far slower at times. The repair round that both levels share still moves the neighbours of every new cell during legalization (C-05). The ECO rounds' port budgets take their reference register when the constraints are read, before the rounds change the clock, and the delay cells in front of the `scan_out` port buffers mend the one case that sign-off showed, not the cause. The own MBIST simulation gives every flop a 0.1 ns clock-to-output delay, so it cannot see a hold fault from clock skew, which is left to sign-off's timing. The SDF shift runs in Icarus without timing checks and leaves out the SRAMs' arcs. Sign-off's DRC did not check density. The partition's view of its clock insertion is about 0.3 ns short of the top's context behind the tree builder's shared buffer (C-13). `MAC_INDEX[c][j]` is read as slot j of chip 400 is despread, so a write of one entry in those 16 cycles applies to the half-slot or the next by its slot (interface, section "Timing of register writes"). A stage's script must not be edited while the stage runs, since the tool reads it as it goes. Detailed routing at the top spends most of its time in one-thread "guides tiles" iterations (2 h 20 min for the signed-off top's detailed route, 65 minutes for that of the top laid out by this commit's flow). The ECO rounds are stages of the flow's chain (`flow/scripts/eco_top.tcl`, `flow/scripts/eco_carrier.tcl`), and so is the top's `scan_out` stage; the top's rounds that made the earlier top, signed off at commit 0738c79, are the file at commit 4fe0541, and no ECO script or metal patch outside the chain exists.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes the hand-off views and runs both sign-off runs, the own checks and the GDS checks; the own checks' listed misses do not fail it while their rows stand. The layouts here were made in several starts of `make`; the whole target in one go was not run. Stage hashes depend on the checkout's path, because the synthesized netlists name it. `signoff run` is the project's sign-off, and no check of it is repeated by the project's own scripts.
 
