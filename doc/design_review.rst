@@ -406,7 +406,7 @@ The causes of C-18 (run record "The top rebuilt by the committed flow") are C-19
 Check against IS-856 and the register timing
 --------------------------------------------
 
-A check of the design against the standards that the specification names and against its own register timing found V-01 to V-05. Laying both levels out again from the mended RTL found C-23 to C-28, and mending the layouts' scan hops and port clock span found C-29 to C-33. C-34 and C-35 are faults of the top's GDS under rules of the kit that sign-off does not run.
+A check of the design against the standards that the specification names and against its own register timing found V-01 to V-05. Laying both levels out again from the mended RTL found C-23 to C-28, and mending the layouts' scan hops and port clock span found C-29 to C-33. C-34 and C-35 are faults of the top's GDS under rules of the kit that sign-off does not run. C-36 came up while the top was laid out again for them.
 
 .. list-table::
    :header-rows: 1
@@ -507,3 +507,8 @@ A check of the design against the standards that the specification names and aga
      - medium
      - The top's global-route stage puts a diode beside every retimer SRAM input, fixed right below its pin in the first row clear of the halo and the pin-edge keep-out, and beside every gate that an SRAM output drives, as it does for the partitions' pins. Inputs tied off by a tie cell within 20 um have none.
      - ``scripts/gds_antenna.sh`` on the top's GDS (``make gds-rules``); open until the top laid out by this flow is finished
+   * - C-36
+     - After routing, the incremental global router reads the detailed wires against its own derated capacity and, where that overflows beside the first retimer SRAM, rips up every net across the overflowed cells, round after round. On the top laid out for C-34 and C-35 its hold round sent 13 nets that no stage had touched round the south-east partition (up to 2.3 mm beyond their pins' box; a clock net from 0.21 to 0.62 pF), and the first ECO round read port registers clocked 1.1 ns late, hold at -0.518 ns, and spent over 50 minutes in its own incremental global route.
+     - high
+     - Before its first round the ECO stage routes again every net whose guides' box runs more than 400 um beyond its pins' box, with its guides cleared; the incremental global routes of the ECO, ``scan_out`` and GDS antenna stages and their antenna repairs pass ``-allow_congestion``. The hold round's routes stop after iteration 4, since the antenna round's route follows and clears their markers.
+     - ECO stage log (``detours:`` lines); round 1 read -1.111 ns setup and -0.082 ns hold after the reroute of 12 nets; the hold round and the antenna round still route without ``-allow_congestion``; open until the top is signed off
