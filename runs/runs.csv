@@ -177,3 +177,4 @@ gds_rules,lyrebird_ceq,antenna round routed to the end iteration then its first 
 gds_rules,lyrebird_ceq,probe: nets with guides over 400 um beyond their pins' box (0 after detailed route; 13 after hold round; 12 after antenna round; up to 2335 um),,,,,,
 gds_rules,lyrebird_ceq,probe: detour reroute on the antenna round's database (12 nets; -allow_congestion global route 16 s; 0 left),,,,,,
 gds_rules,lyrebird_ceq,ECO round 1 after the detour reroute (flow of d9d41e9; 1814 nets routed again; route 0 markers),-1.111,,-0.082,,0,
+gds_rules,both levels,CI .ci/run on a clean clone of b3c47f2 (empty HOME; exit 0; 12.6 minutes),,,,,,
