@@ -51,7 +51,7 @@ Probes on these databases (scratch sessions, outputs outside the build folder):
 - the ECO stage's first round up to its incremental global route, with ``-verbose`` on it (4 threads): ``GRT-0009 rerouting 688 nets.``, then a new routing pass about every three minutes; stopped after 10 minutes;
 - the detour reroute of commit 6c7a48f on the antenna round's database: the 12 nets found, their guides cleared and one pin of each connected again, ``global_route -end_incremental -allow_congestion`` in 16 s, 0 nets left over the limit.
 
-ECO rounds by the flow of commit d9d41e9 (the flow of 6c7a48f stopped in its first repair with EST-0104, since the reconnected pins had left the placement estimates stale): detour reroute of 12 nets, 0 left, detailed route 0 markers; round 1 read setup -1.111 ns and hold -0.082 ns outside the scan controls, no port register late, one SRAM pin over its slew limit; 1,814 nets to route again, 28,489 cells held. Its route ended at 0 markers after iteration 7 (about 22 minutes); the later rounds were running when this record was written.
+ECO rounds by the flow of commit d9d41e9 (the flow of 6c7a48f stopped in its first repair with EST-0104, since the reconnected pins had left the placement estimates stale): detour reroute of 12 nets, 0 left, detailed route 0 markers; round 1 read setup -1.111 ns and hold -0.082 ns outside the scan controls, no port register late, one SRAM pin over its slew limit; 1,814 nets to route again, 28,489 cells held. Its route ended at 0 markers after iteration 7 (about 22 minutes); its antenna passes then found 12, 4 and 1 nets over the ratio (25, 5 and 1 diodes), each followed by a route, and the third pass's route and the later rounds were running when this record was written.
 
 On a GDS made from the detailed-route database with the flow's merge (a probe, not a stage): ``scripts/gds_tm2br.drc`` found 0 markers (7,610 TopMetal2 shapes), and the antenna reading found no SRAM pin over the ratio, but gates of six top-level cells at 201.5 to 625.5: ``hold13956`` (201.5, input net ``net12907``), ``hold13937`` (218.4, ``net14203``), ``hold14052`` (625.5, ``u_despreader.write_release[13]``), ``place11547`` (231.5, ``net11547``), ``_14681_`` (496.3) and ``_14633_`` (479.3), the last two with five inputs each and the net ``_10600_`` in common. ``check_antennas`` lists ``_10600_``, ``u_despreader.write_release[13]``, ``net11547`` and ``net14203`` on that database, and passes ``net12907``. The reading's sum for ``hold13956`` is the same from Metal3 up to TopMetal2, so its excess lies on Metal1 to Metal3. The reading keeps wire that no diode or driver joins at its own layer in the sum, while ``check_antennas`` judges the sum by the diode's limit once a diode joins; that is the likely reason the two differ on ``net12907``, which was not traced on its wires. The later stages' antenna rounds had not run on that database, so the figures do not stand for the final GDS.
 

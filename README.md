@@ -6,7 +6,7 @@ The RTL is frozen at commit 8beb109 (doc/plan.rst, section "RTL freeze"). The fi
 
 - Partition `ceq_carrier`: laid out again from its hold round by the flow of commit 86b35fa, whose stages after routing set the cells of every scan hop on the line between the hop's two chain elements (review case C-29). `SIGNOFF PASS ceq_carrier: 29 passed` with `--record` from a clean checkout of commit 86b35fa (setup 0.000 ns by latch time borrowing, hold +0.032 ns, 50.23 mW, 609,470 um², DRC and LVS clean); its row in `runs/signoff.csv` is that run. Longest scan hop 136 um (own chain check). Laid out again from an empty build folder by the flow of commit 46c37bc, whose partition stages do what those of 86b35fa did, it gave `SIGNOFF PASS ceq_carrier: 29 passed` with `--record` from a clean checkout of 46c37bc and left every recorded figure as it was; the kit's antenna rule read on its GDS (`scripts/gds_antenna.sh`) finds no marker.
 - Top `lyrebird_ceq`, as signed off: laid out against that partition, from its floorplan, by the flow of commit 6bbbe6d (its stages before the `scan_out` stage are those of commit 25e1566, from which the layout started). `SIGNOFF PASS lyrebird_ceq: 30 passed` with `--record` from a clean checkout of commit 71a7994 (setup 0.000 ns by latch time borrowing, hold +0.022 ns, 228.19 mW, 574,218 um², IR 0.554% / 0.532% from the taps, DRC and LVS clean); its row in `runs/signoff.csv` is that run. Its ECO rounds give no flop that the port clock span holds useful skew (C-30), and its `scan_out` stage moves a stepping latch in on a direct hop over 150 um (C-33). Its GDS breaks two rules of the kit that sign-off does not run (section "Known issues").
-- Top `lyrebird_ceq` at this commit: the flow now draws the supply ring's TopMetal2 rails 5 um apart (C-34), puts a diode right below every retimer SRAM input (C-35), and after its `scan_out` stage reads the kit's antenna rule on a GDS of the routed database and puts diodes at the cells it finds over the ratio (GDS antenna round). Its hold round's routes stop after iteration 4 (their markers are cleared by the antenna round's route), its ECO stage first routes again every net that the incremental global router has sent round a partition, and its stages after routing let that router leave overflow to the detailed router. The top laid out by it from an empty build folder is done through its antenna round (0 markers; stages up to detailed route by the flow of commit e97f491, hold round by that of 30623c0, antenna round by that of 2ea1e28); its ECO rounds (flow of d9d41e9) were running at this commit (round 1 read -1.111 ns setup and -0.082 ns hold after the detour reroute, and its route ended at 0 markers), and `scan_out`, the GDS antenna round, fill, final, GDS, hand-off, sign-off, own checks and GDS checks have not run on it. The top's row in `runs/signoff.csv` and the top's figures below are of the layout signed off at commit 71a7994, not of this flow.
+- Top `lyrebird_ceq` at this commit: the flow now draws the supply ring's TopMetal2 rails 5 um apart (C-34), puts a diode right below every retimer SRAM input (C-35), and after its `scan_out` stage reads the kit's antenna rule on a GDS of the routed database and puts diodes at the cells it finds over the ratio (GDS antenna round). Its hold round's routes stop after iteration 4 (their markers are cleared by the antenna round's route), its ECO stage first routes again every net that the incremental global router has sent round a partition, and its stages after routing let that router leave overflow to the detailed router. The top laid out by it from an empty build folder is done through its antenna round (0 markers; stages up to detailed route by the flow of commit e97f491, hold round by that of 30623c0, antenna round by that of 2ea1e28); its ECO rounds (flow of d9d41e9) were running at this commit (round 1 read -1.111 ns setup and -0.082 ns hold after the detour reroute, its route ended at 0 markers, and its antenna passes were routing), and `scan_out`, the GDS antenna round, fill, final, GDS, hand-off, sign-off, own checks and GDS checks have not run on it. The top's row in `runs/signoff.csv` and the top's figures below are of the layout signed off at commit 71a7994, not of this flow.
 - Every own check passes on the pair signed off (run at commit 71a7994): longest scan hop 144 um at the top and 136 um in the partition; the top's port flops and the partitions' port registers within 0.210 ns at the slow corner against the plan's 0.30 ns (0.399 ns listed before the RTL mends); flat timing met in every mode at both corners. `signoff/pending` is empty.
 
 ![Routed top level: four partitions round the band and the full-height spine](runs/lyrebird_ceq_routed.png)
