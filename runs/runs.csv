@@ -178,3 +178,5 @@ gds_rules,lyrebird_ceq,probe: nets with guides over 400 um beyond their pins' bo
 gds_rules,lyrebird_ceq,probe: detour reroute on the antenna round's database (12 nets; -allow_congestion global route 16 s; 0 left),,,,,,
 gds_rules,lyrebird_ceq,ECO round 1 after the detour reroute (flow of d9d41e9; 1814 nets routed again; route 0 markers),-1.111,,-0.082,,0,
 gds_rules,both levels,CI .ci/run on a clean clone of b3c47f2 (empty HOME; exit 0; 12.6 minutes),,,,,,
+gds_rules,lyrebird_ceq,probe: first ECO round up to its incremental global route with -verbose (4 threads; GRT-0009 rerouting 688 nets; a new pass about every three minutes; stopped after 10 minutes),,,,,,
+gds_rules,lyrebird_ceq,ECO stage by the flow of 6c7a48f (detour reroute of 12 nets; 0 left; round 1 read as below; stopped in its first repair with EST-0104),-1.111,,-0.082,,,
